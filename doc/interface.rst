@@ -1,0 +1,217 @@
+NLC interface
+=============
+
+All ports are synchronous to the rising edge of ``clk``. Every input is
+sampled by a port register and every output comes from a port register.
+Edge numbers below count edges of ``clk``, held or not, unless they are
+called open edges.
+
+Ports
+-----
+
+================= ===== ===== =============================================
+port               dir  width  function
+================= ===== ===== =============================================
+``clk``            in     1    compute clock, also the scan shift clock
+``rst_n``          in     1    synchronous reset, active low
+``in_sym``         in   128    equalized symbols, bit ``32*b + 16*p + 8*q + i``
+``in_valid``       in     1    the slot carries symbols
+``in_frame``       in     1    first slot of a frame
+``in_hold``        in     1    gearbox hold, the cycle presents no slot
+``out_sym``        out  128    corrected symbols, same bit order
+``out_valid``      out    1    all four bands of the output are valid
+``cfg_in_data``    in    16    request word
+``cfg_in_valid``   in     1    request word present
+``cfg_in_first``   in     1    first word of a request packet
+``cfg_in_last``    in     1    last word of a request packet
+``cfg_out_data``   out   16    response word
+``cfg_out_valid``  out    1    response word present
+``cfg_out_first``  out    1    first word of a response packet
+``cfg_out_last``   out    1    last word of a response packet
+``scan_en``        in     1    scan shift enable and clock-gate test enable
+``scan_in``        in     8    scan chain inputs
+``scan_out``       out    8    scan chain outputs
+================= ===== ===== =============================================
+
+In functional operation ``scan_en`` is low and ``scan_in`` is ignored.
+
+Port timing
+-----------
+
+================================ ========================== ==============
+ports                             budget outside the block   mode
+================================ ========================== ==============
+``in_sym``, ``in_valid``,         400 ps input delay         func
+``in_frame``
+``in_hold``, ``rst_n``            500 ps input delay         func
+``cfg_in_*``                      550 ps input delay         func
+``out_sym``, ``out_valid``        450 ps output delay        func
+``cfg_out_*``                     550 ps output delay        func
+every port                        4.0 ns                     shift
+================================ ========================== ==============
+
+The delays count from the mean clock arrival at the registers. Minimum input
+delays and output hold requirements are 0 ps. Inputs are driven by
+``BUFx2_ASAP7_75t_L`` and outputs load 5 fF.
+
+Symbol stream
+-------------
+
+A cycle presents a slot when ``in_hold`` is low. ``in_sym``, ``in_valid`` and
+``in_frame`` of a cycle with ``in_hold`` high are ignored. A held sample
+freezes the stream on the next edge, so held cycles can come in any pattern,
+including long runs.
+
+The output of a slot appears 22 open edges plus the band's skew after it is
+sampled, with ``out_valid`` high when the four bands' slots at that aligned
+time are all valid. ``out_valid`` is high for exactly one cycle per such
+output and low after every edge that follows a held sample. The function,
+the skew changes and the coefficient switch are given in the specification
+(sections Function, Skew and Coefficient switch).
+
+Configuration packets
+---------------------
+
+Requests arrive as 16-bit words with ``cfg_in_valid`` high, the first marked
+by ``cfg_in_first`` and the last by ``cfg_in_last`` (both on a one-word
+packet). Words of one packet need not be in consecutive cycles. There is no
+backpressure. Each request gets exactly one response packet, and responses
+leave in request order. Every response is at most as long as its request, so
+no backlog can grow.
+
+Header word
+~~~~~~~~~~~
+
+======= ====================================================
+bits     field
+======= ====================================================
+15:12    opcode
+11:0     argument: register address (7:0) or word address (6:0)
+======= ====================================================
+
+========= =================== ======== =========================== ========
+opcode     request             length   following words             reply
+========= =================== ======== =========================== ========
+1          register write       2        data                        1
+2          register read        2        any (padding)               2
+3          coefficient write    5        data 15:0 to 63:48          1
+4          coefficient read     5        any (padding)               5
+========= =================== ======== =========================== ========
+
+Argument bits above the address are ignored.
+
+Response
+~~~~~~~~
+
+The first response word is a header.
+
+======= ====================================================
+bits     field
+======= ====================================================
+15:12    opcode of the request
+11:8     status
+7:0      argument bits 7:0 of the request
+======= ====================================================
+
+======= ============ ================================================
+status   name         meaning
+======= ============ ================================================
+0        ok           done
+1        length       the packet length differs from the opcode's
+2        opcode       unknown opcode (0, 5 to 15)
+3        address      no such register, a read-only register, or a
+                      skew above 32
+4        busy         arm while a preload or switch is in progress,
+                      or skew write while the band's change is pending
+5        aborted      a new first word arrived before the last word
+======= ============ ================================================
+
+A register read with status ok adds one data word. A coefficient read with
+status ok adds four data words, bits 15:0 first. Every other response is the
+header alone. A request whose status is not ok has no effect.
+
+``cfg_out_first`` marks the header and ``cfg_out_last`` the last word, both
+on a one-word response. The words of one response leave in consecutive
+cycles.
+
+Response timing
+~~~~~~~~~~~~~~~
+
+The header of a response leaves at most 8 cycles after the edge that samples
+the request's last word, or in the cycle after the previous response's last
+word if that is later.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+* A word with ``cfg_in_first`` starts a packet. If a packet is open, it ends
+  there with an ``aborted`` response and no effect.
+* A valid word outside a packet and without ``cfg_in_first`` is dropped with
+  no response.
+* A packet longer or shorter than its opcode's length gets a ``length``
+  response.
+
+Registers
+---------
+
+======== ========= ==== ======================================================
+address   name      acc  fields
+======== ========= ==== ======================================================
+0 to 3    SKEW0-3   rw   5:0 skew of band 0 to 3, 0 to 32
+4         ARM       rw   2:0 coefficient set to switch to
+5         STATUS    r    see below
+======== ========= ==== ======================================================
+
+Every field is 0 after reset and unused bits read 0.
+
+A SKEW read returns the last accepted value, including one whose change is
+still pending. An ARM read returns the last accepted set.
+
+STATUS fields:
+
+====== =====================================================================
+bits    field
+====== =====================================================================
+3:0     skew change pending, one bit per band
+4       preload running
+5       preload finished, waiting for the switch marker
+6       switch marker taken, not all bands switched yet
+7       a switch has completed since reset
+10:8    active set, valid when bit 7 is set
+====== =====================================================================
+
+An ARM write is refused with ``busy`` while any of bits 4 to 6 is set.
+
+Coefficient memory
+------------------
+
+Set s (0 to 7) holds words ``16*s`` to ``16*s + 15``. Each word holds four
+16-bit coefficients, coefficient j in bits ``16*j + 15`` to ``16*j``, with the
+real part in the low byte and the imaginary part in the high byte. The
+coefficient of output o (``o = 2*band + polarization``) and group g is
+coefficient ``g mod 4`` of word ``16*s + 2*o + g / 4``. With ``GROUPS`` at
+most 3 the preload reads words ``16*s + 2*o`` for o from 0 to 7. The memory is
+not cleared by reset and holds unknown data at power-up.
+
+Competing requests
+------------------
+
+============================================ ================================
+case                                          outcome
+============================================ ================================
+configuration access during a preload         the access goes first, the
+                                              preload waits a cycle
+coefficient write to a word of the set        order free: the preload may
+being preloaded, during the preload           take the old or the new word
+coefficient write to the active set           no effect on the active banks
+                                              until the set is armed again
+ARM during a preload or switch                refused with ``busy``
+skew write while the band's change pends      refused with ``busy``
+skew write of the band's current value        a change to the same skew,
+                                              pending until both streams
+                                              pass the change marker
+skew write and arm that pick one marker       both act on that marker
+request during reset                          dropped, no response
+request word in the first cycle after reset   accepted
+slot in the first cycle after reset           accepted
+============================================ ================================

@@ -1,0 +1,378 @@
+NLC block specification
+=======================
+
+The NLC block is a four-band perturbation nonlinearity compensator for a
+coherent optical receiver. In every open cycle it takes one dual-polarization
+symbol for each of four bands, aligns the bands by a programmed skew, makes
+tentative 16QAM decisions, forms triplet products of decided symbols, weights
+them with programmed complex coefficients and adds the rounded correction to
+each symbol. It is built in ASAP7 as one flat block for 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C). The chip carries 32 instances.
+
+The ports, the configuration packets and the registers are given in the
+interface description (``interface.rst``). This document gives the function,
+the numeric rules, the pipeline, the floorplan and the clocking.
+
+Terms
+-----
+
+Slot
+   The four bands' symbols, their valid bit and frame marker, presented
+   together in one cycle with ``in_hold`` low.
+
+Open cycle
+   A cycle whose registered hold is low. Every pipeline register of the
+   symbol stream loads on the edge that ends an open cycle and keeps its
+   value on every other edge.
+
+Bubble
+   A slot with ``in_valid`` low. It keeps its place in the stream.
+
+Marker
+   A slot with ``in_valid`` and ``in_frame`` both high.
+
+Aligned time
+   The index that the deskew gives to the stream of each band. At aligned
+   time t band b presents its slot ``t - skew[b]`` while its skew is
+   constant. The decisions of all bands at one aligned time are combined.
+
+Sequence number
+   Every slot gets the number of slots accepted before it since the end of
+   reset, modulo 256.
+
+Function
+--------
+
+Symbol format
+~~~~~~~~~~~~~
+
+Symbol bit ``32*b + 16*p + 8*q + i`` carries band b, polarization p (0 is X),
+part q (0 is I) and bit i. Every part is an 8-bit two's-complement sample.
+
+Slicer
+~~~~~~
+
+Each part x is decided to one of four levels.
+
+========================== ======= ====
+sample                      level  code
+========================== ======= ====
+x < -64                      -3     0
+-64 <= x < 0                 -1     1
+0 <= x < 64                  +1     2
+x >= 64                      +3     3
+========================== ======= ====
+
+A decided symbol is two 2-bit codes per polarization (I in the low pair). A
+decided slot carries the valid bit of its slot. Level and code are related by
+``level = 2*code - 3``.
+
+Triplet terms
+~~~~~~~~~~~~~
+
+Each output (band b, polarization p) has exactly 12 terms. A term is
+
+   T = d1 * d2 * conj(d3)
+
+where d1, d2 and d3 are complex decided symbols of one source band, at the
+aligned times t plus the term's offsets. A factor marked *same* has the
+output's polarization p and one marked *other* has polarization 1 - p. All
+offsets lie within plus or minus 8 and the third offset is the sum of the
+other two. The table is the same for every output and stands in the package
+(``TERM_TABLE``).
+
+==== ======= ======= ======= ======= ======= ======= =======
+term  role    pol 1   pol 2   pol 3   off 1   off 2   off 3
+==== ======= ======= ======= ======= ======= ======= =======
+0     self    same    same    same     +1      -1       0
+1     self    same    same    same     +2      +1      +3
+2     self    other   same    other    +1       0      +1
+3     self    other   same    other    -3      +2      -1
+4     lower   same    same    same     +4      -2      +2
+5     lower   other   other   same     -1      +1       0
+6     lower   same    other   other    -5      +3      -2
+7     lower   same    same    same     -8      +8       0
+8     upper   same    same    same     +3      -4      -1
+9     upper   other   same    other    +6      -7      -1
+10    upper   other   other   same     +2      -2       0
+11    upper   same    same    same     +5      +3      +8
+==== ======= ======= ======= ======= ======= ======= =======
+
+The source band of a *self* term is b. A *lower* term comes from band b - 1
+and an *upper* term from band b + 1. Band 0 takes its lower terms from band
+1 and band 3 takes its upper terms from band 2, so an edge band has four
+terms from itself and eight from its one neighbor.
+
+A term is zero when any of its three positions holds an invalid decided slot.
+Positions before the first slot after reset are invalid. Each component of a
+term lies within plus or minus 54.
+
+Groups and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Term k belongs to coefficient group ``k mod GROUPS``. ``GROUPS`` is a package
+parameter from 1 to 3. For each output and group the group sum S_g is the sum
+of the group's terms. Each output has one complex coefficient C_g per group,
+with real and imaginary parts in Q1.7 (an 8-bit two's-complement integer c
+stands for c/128).
+
+The exact sum
+
+   E = sum over g of C_g * S_g, in units of 1/128,
+
+is an integer complex number. The correction is
+
+   K = clamp(floor((E + 64) / 128), -128, 127)
+
+for each part separately, which is a shift by ``ROUND_SHIFT`` = 7 with
+rounding to nearest and ties toward plus infinity. For example E = 64 gives
+K = 1 and E = -64 gives K = 0. The real part of K corrects part I and the
+imaginary part corrects part Q.
+
+Output
+~~~~~~
+
+The output part is ``clamp(x + K, -128, 127)``, where x is the input part of
+the same band, polarization and slot.
+
+At aligned time t the output carries, for each band b, slot ``s_b(t)`` of
+band b, the slot that band presents at t. ``out_valid`` is the AND of the
+valid bits of the four slots ``s_b(t)``. A slot that does not exist (before
+the first slot after reset) counts as invalid. Because the four bands carry
+different slots at one aligned time, the start of a run or one bubble blanks
+up to four output cycles, and the other bands' symbols of those cycles are
+dropped. ``out_sym`` is unspecified while ``out_valid`` is low.
+
+Coefficients come from the active bank of the output's band. After reset
+every active bank is zero, so K is zero until the first coefficient switch.
+
+Skew
+~~~~
+
+Each band has a skew from 0 to 32 slots, 0 after reset. A skew write is
+decided once, at the input. The first marker that leaves the input port
+register on or after the third edge after the edge that samples the write's
+last word is the band's change marker, with slot sequence number M. With old
+skew s and new skew s', band b presents
+
+* slot ``t - s`` at aligned time t for every t up to and including the time
+  at which slot M is presented, and
+* slot ``t - s'`` after that.
+
+Both the decision stream and the symbol stream follow this rule, so a
+symbol and its correction always come from the same slot. A lower skew skips
+s - s' slots after M and a higher skew repeats s' - s slots. A repeated slot
+is output again with its valid bit. While a band's change is pending, a
+further skew write to that band is refused.
+
+Coefficient switch
+~~~~~~~~~~~~~~~~~~
+
+Arming a set starts a preload of the set's coefficients into a shadow bank.
+The first marker that leaves the input port register after the preload has
+finished is the switch marker, with sequence number M. Each band takes its
+own coefficients from the shadow bank into its active bank for the first
+aligned time t at which the slot it presents has a sequence number that
+reaches or passes M, so every band switches on the same frame whatever the
+skews, and exactly once even where a skew change skips or repeats M. "Reaches
+or passes" is ``(s_b(t) - M) mod 256 < 128``. A new arm is refused until all
+four bands have switched.
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous and active low. The minimum reset is two
+consecutive cycles with ``rst_n`` low. Reset clears every valid bit, the
+sideband, every window, the skews, the pending skew changes, the
+configuration parser and response queue, the armed and active sets and all
+coefficient banks. It does not clear the SRAMs.
+
+The port register samples ``rst_n`` with the data. A slot or request word
+sampled with ``rst_n`` low is dropped. A slot or request word sampled at the
+first edge with ``rst_n`` high is accepted. ``out_valid`` and
+``cfg_out_valid`` are low after the first edge that follows an edge sampling
+``rst_n`` low, and stay low until new traffic produces output. Reset acts
+whatever the hold.
+
+Hold
+~~~~
+
+``in_hold`` is sampled by the input port register with the symbols. A cycle
+sampled with hold high presents no slot. On the next edge every pipeline
+register of the stream and both ports of the deskew SRAMs are frozen. The
+output port register is not frozen, so ``out_valid`` is low after an edge
+that follows a held sample. The coefficient SRAM, the configuration
+interface, the preload and the shadow bank run through hold.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes one slot and gives one output per open cycle, four bands
+together. A slot of band b with skew s is sampled by the input port register
+at open edge E0 and its output is loaded into the output port register at
+open edge E(22 + s), counting only edges that end open cycles. The limit is
+23 plus the skew.
+
+Pipeline
+--------
+
+Edges are counted in open cycles from E0, the input port register, for a
+band at skew 0.
+
+====== ========================================================
+edge    stage
+====== ========================================================
+E0      input port register
+E1      deskew SRAM write, sideband write
+E3      SRAM read of the completed word (decision stream)
+E4      realignment register
+E5      slicer decision register
+E6      decision copy in each engine slice (window tail)
+E14     window complete: slot n + 8 has arrived
+E15     triplet terms
+E16     group partial sums at the source
+E17     crossbar register at the destination
+E18     group sums S_g
+E19     complex multiply, first stage
+E20     complex multiply, second stage
+E21     sum over groups, rounding, clamp
+E22     saturating add into the output port register
+====== ========================================================
+
+That is 22 edges plus the skew, one less than the limit. The testbench's
+latency figure checks the table after every change of the pipeline.
+
+Units
+-----
+
+Input and output ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+The input port register captures ``in_sym``, ``in_valid``, ``in_frame``,
+``in_hold``, ``rst_n`` and the ``cfg_in`` group on every edge. Eight copies
+of the hold register, one for each region of the die, drive the enables of
+that region's clock gates. The output port register is clocked on every edge.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The registered reset is asserted at every stage at once and released stage
+by stage. Stage k stays in reset for k cycles after the port register
+releases it, so its reset ends before the first slot reaches it. The reset
+chain itself is never gated. A clock gate whose group holds reset flops is
+enabled while that stage's reset is asserted.
+
+Deskew
+~~~~~~
+
+One unit per band. A two-port 64 x 64 SRAM holds two slots per word (the even
+slot in the low half), each written into its half through the write mask on
+the open cycle after it is sampled. The read port alternates between two
+streams on open cycles, each fetching one word every second open cycle:
+
+* stream A feeds the slicer at a lag of the band's skew plus a fixed delay,
+* stream B returns the same slot to the output adder at the skew plus the
+  full correction latency.
+
+Each stream reads on a fixed word parity whatever the skew. The SRAM lag is
+the even part of the skew, and an odd skew adds a one-slot register after the
+stream's two-slot realignment register, so the read phase never moves when
+the skew changes. A word is read only after both its halves are written. The
+wrapper loads the read data into a register on the edge after the read, so no
+stage depends on the macro holding its output. The deepest lag is 32 plus
+about 21 slots, within the SRAM's 128.
+
+The SRAM word has no spare bits, so the valid bits of the slots go through a
+sideband of 64 one-bit entries written with the slot and read at each band's
+two lags. The sequence number of a stream's slot is computed from the write
+sequence number and the stream's lag.
+
+Slicer and window
+~~~~~~~~~~~~~~~~~
+
+One slicer per band registers the decided slot (8 bits and a valid bit) at
+E5. The four decided slots (36 bits) are sent to every engine slice. Each
+slice keeps its own shift register of the 17 positions of its source band.
+
+Triplet engines
+~~~~~~~~~~~~~~~
+
+One slice per source band computes all terms that come from that band: the 8
+self terms of its own two outputs and the neighbor terms of the outputs of
+the adjacent bands, 96 terms over the four slices. Each slice sums the terms
+that share a group and a destination output into one partial sum.
+
+Crossbar
+~~~~~~~~
+
+Each partial sum goes from its source slice to its destination band through
+one register at each end. Only neighbors exchange sums, so the crossbar has
+six links of ``2 * GROUPS`` complex sums plus the four local ones.
+
+Correction
+~~~~~~~~~~
+
+One unit per band adds the partial sums of each group from up to three
+sources, multiplies each group sum by its coefficient in a two-stage complex
+multiplier, adds the ``GROUPS`` products exactly, rounds and clamps. The
+active bank of the band loads the band's coefficients from the shadow bank
+when the slot that carries the band's switch bit reaches the first multiplier
+stage.
+
+Configuration and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration interface parses request packets, answers each with one
+response packet in request order and holds the registers. A single-port 128 x
+64 SRAM holds eight coefficient sets of 16 words. Configuration accesses take
+the SRAM first and the preload waits. The preload reads the 8 words of a set
+that hold groups 0 to 3 of its outputs into the shadow bank. The layout of a
+set is given in the interface description.
+
+Sizing
+------
+
+``GROUPS`` is set by the cell count of the first synthesis at 1, 2 and 3,
+taking the value nearest 50,000 cells. Each step of ``GROUPS`` adds eight
+complex multipliers, one per output, with their group sums, crossbar
+registers and coefficients. The counts are recorded in the runs.
+
+Clocking
+--------
+
+There is one clock, ``clk``, entering at the west edge. Mode ``func`` runs it
+at 1.0 ns and mode ``shift`` at 10 ns. Setup uncertainty is 30 ps and hold
+uncertainty 10 ps. Derates are 5% on cells and nets and 10% on the SRAMs,
+which have typical views only.
+
+Clock gates are ASAP7 ``ICGx*`` cells behind a wrapper, one for each register
+group of a stage in a band slice, with the test enable on ``scan_en``. The
+SRAM clock pins are not gated. The deskew SRAMs' ``wen_in`` and ``ren_in``
+carry the hold. The tree is rooted at the west pin, with the SRAM clock pins
+hung on the register tree after it is built.
+
+Every flop is a scan flop (ASAP7 ``SDFH*``, which has no reset, so all resets
+are synchronous). Eight chains of equal length are stitched by placement
+after global placement.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the long edge west, sized from 46% starting
+utilization. All pins are on the west edge on M4, inputs on the north half
+and outputs on the south half, in the bit order of the symbol spine. The four
+deskew SRAMs stand in one column about 10 um in from the west edge, band 0 at
+the north end, each mirrored so that its pin edge faces east. The slicers and
+windows sit east of the column, the engine slices are stacked north to south
+in band order across the middle, and the correction units lie south of them
+near the output pins. The coefficient SRAM is at the east edge at mid height
+with its pins facing west. Macros get 2 um halos.
+
+Power
+-----
+
+M1 and M2 rails follow the rows. M5 vertical, M6 horizontal and M7 vertical
+straps carry power up, and the M7 straps are the block's supply pins. M8 and
+M9 belong to the chip grid and stay empty. Static drop is at most 3% per
+rail, with 4 mW added per SRAM macro, and the straps over the deskew column
+are denser than elsewhere.
