@@ -1,0 +1,109 @@
+BUILD := build
+THREADS ?= 8
+GROUPS_SWEEP := 1 2 3
+
+design_key = $(shell python3 -c 'import json; value = json.load(open("design.json"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)
+TOP := $(or $(call design_key,top),nlc)
+RTL := $(call design_key,files)
+PACKAGE := rtl/nlc_pkg.sv
+SDC_FUNC := constraints/nlc_func.sdc
+SDC_SHIFT := constraints/nlc_shift.sdc
+
+SYNTH := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH)/$(TOP).v
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/groups/%/inputs.sha
+.PHONY: all synth groups early-synth equiv ci signoff FORCE
+
+all: synth
+
+# input digests
+# A stage is redone when the digest of its inputs changes. The stamp is
+# rewritten only then, so a file that is touched but not changed starts
+# nothing.
+digest = $(shell { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-32)
+define stamp
+@mkdir -p $(@D)
+@echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
+endef
+
+check_rtl = $(if $(RTL),,$(error design.json lists no RTL files))
+
+# synthesis
+SYNTH_INPUTS := design.json $(RTL) $(SDC_FUNC) $(SYNTHESIS_SCRIPT)
+
+$(SYNTH)/inputs.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(call digest,$(SYNTH_INPUTS),$(TOP) $(RTL) $(SYNTHESIS_VERSION)))
+
+$(SYNTH_NETLIST): $(SYNTH)/inputs.sha
+	$(check_rtl)
+	$(SYNTHESIS) $(SYNTH) $(THREADS) $(TOP) $(SDC_FUNC) $(RTL) > $(SYNTH)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@cat $(SYNTH)/summary.txt
+
+synth: $(SYNTH_NETLIST)
+
+# size at each GROUPS
+# Each count comes from a copy of the RTL with the package changed, so the
+# committed RTL keeps its own value.
+$(BUILD)/groups/%/inputs.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(call digest,$(SYNTH_INPUTS),$* $(TOP) $(RTL) $(SYNTHESIS_VERSION)))
+
+$(BUILD)/groups/%/$(TOP).v: $(BUILD)/groups/%/inputs.sha
+	$(check_rtl)
+	rm -rf $(@D)/rtl-copy
+	for file in $(RTL); do mkdir -p $(@D)/rtl-copy/$$(dirname $$file) && cp $$file $(@D)/rtl-copy/$$file || exit 1; done
+	sed -i -E 's/(parameter int GROUPS = )[0-9]+;/\1$*;/' $(@D)/rtl-copy/$(PACKAGE)
+	grep -q 'parameter int GROUPS = $*;' $(@D)/rtl-copy/$(PACKAGE)
+	$(SYNTHESIS) $(@D) $(THREADS) $(TOP) $(SDC_FUNC) $(addprefix $(@D)/rtl-copy/,$(RTL)) > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
+
+$(BUILD)/groups/groups.txt: $(foreach groups,$(GROUPS_SWEEP),$(BUILD)/groups/$(groups)/$(TOP).v)
+	{ printf '%-8s %12s %12s %14s %12s %12s\n' GROUPS logic_cells cells cell_area_um2 area_um2 slack_ps; \
+	  for groups in $(GROUPS_SWEEP); do \
+	    awk -v groups=$$groups '{ value[$$1] = $$2 } END { printf "%-8s %12s %12s %14s %12s %12s\n", groups, value["logic_cells"], value["cells"], value["cell_area_um2"], value["area_um2"], value["setup_slack_ps"] }' \
+	      $(BUILD)/groups/$$groups/summary.txt; \
+	  done; } > $@
+	@cat $@
+
+groups: $(BUILD)/groups/groups.txt
+
+# constraints against the synthesized netlist
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early-synth
+
+# floorplan and placement
+# flow/layout.mk may set EQUIV_NETLIST and EQUIV_SCAN for the last netlist
+# of the flow, SIGNOFF_INPUTS for what sign-off reads, and add its own steps
+# to ci.
+-include flow/layout.mk
+
+# equivalence of the last netlist of the flow with the RTL
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_SCAN ?= no
+EQUIV := $(BUILD)/equiv
+EQUIV_INPUTS := design.json $(RTL) $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIVALENCE_JOB) tools/tools.mk
+
+$(EQUIV)/inputs.sha: $(EQUIV_INPUTS) FORCE
+	$(call stamp,$(call digest,$(EQUIV_INPUTS),$(TOP) $(RTL) $(EQUIV_NETLIST) $(EQUIV_SCAN) $(EQUIVALENCE_VERSION)))
+
+$(EQUIV)/proved: $(EQUIV)/inputs.sha
+	$(check_rtl)
+	$(call EQUIVALENCE,$(EQUIV_NETLIST),$(SYNTH)/stages,$(SYNTH)/liberty.txt,$(EQUIV)/run,$(EQUIV_SCAN))
+	cp $< $@
+
+equiv: $(EQUIV)/proved
+
+# continuous integration
+CI_CHECKS ?= lock,design,bench
+
+ci: equiv early-synth
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+# sign-off from a clean checkout
+signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG)
