@@ -1,0 +1,27 @@
+# The picture is drawn from the DEF, because the .odb of the flow is not
+# readable here. Errors end the session, which would otherwise wait in the GUI.
+if {[catch {
+    set platform $::env(PLATFORM_DIR)
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $platform/lef/fakeregfile_64x64.lef
+    read_lef $platform/lef/fakeram7_128x64.lef
+    read_def $::env(RESULTS_DIR)/3_place.def
+
+    foreach layer {M1 M2 M3 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7} {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+        expr {double($value) / $unit}
+    }]
+    save_image -area $area -resolution 0.24 $::env(PICTURE)
+} message]} {
+    puts "picture: $message"
+    exit 1
+}
+exit
