@@ -20,9 +20,9 @@ package nlc_pkg;
   parameter int SEQUENCE_WIDTH = 8;
 
   // term roles
-  parameter int ROLE_SELF = 0;
-  parameter int ROLE_LOWER = 1;
-  parameter int ROLE_UPPER = 2;
+  parameter logic [1:0] ROLE_SELF = 2'd0;
+  parameter logic [1:0] ROLE_LOWER = 2'd1;
+  parameter logic [1:0] ROLE_UPPER = 2'd2;
 
   // polarization of a factor against the output's own
   parameter bit SAME = 1'b0;
