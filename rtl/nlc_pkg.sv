@@ -60,9 +60,9 @@ package nlc_pkg;
 
   // an edge band takes both neighbor roles from its one neighbor
   function automatic int source_band(input int band, input int role);
-    if (role == ROLE_LOWER)
+    if (role == int'(ROLE_LOWER))
       return (band == 0) ? 1 : band - 1;
-    if (role == ROLE_UPPER)
+    if (role == int'(ROLE_UPPER))
       return (band == BANDS - 1) ? BANDS - 2 : band + 1;
     return band;
   endfunction
