@@ -1,7 +1,7 @@
 package nlc_pkg;
 
   // sizing
-  parameter int GROUPS = 2;
+  parameter int GROUPS = 3;
   parameter int BANDS = 4;
   parameter int TERMS = 12;
   parameter int REACH = 8;
