@@ -40,10 +40,18 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # instantiated clock gates stay, also where the enable is constant
 foreach cell [get_cells -hierarchical *] {
-    if {[string match ICGx* [get_property $cell ref_name]]} {
+    set master [get_property $cell liberty_cell]
+    if {$master ne "" && [string match ICGx* [get_name $master]]} {
         set_dont_touch $cell
     }
 }
+
+# layout estimate
+# a bit that drives 16 or more data pins, such as a write-mask half of a
+# deskew SRAM (32 pins), gets its buffers here so that the timing reports
+# show no unbuffered net; a late derate 5% beyond the constraints leaves
+# placement room on the register paths
+set_layout_estimate -figures {pin_trees 16 derate 0.05}
 
 synthesize -stages $out/stages
 
