@@ -1,0 +1,873 @@
+package nlc_model_pkg;
+
+  import nlc_pkg::*;
+
+  // what the input port register samples on one edge
+  typedef struct packed {
+    logic rst_n;
+    logic hold;
+    logic valid;
+    logic frame;
+    logic [127:0] sym;
+    logic cfg_valid;
+    logic cfg_first;
+    logic cfg_last;
+    logic [15:0] cfg_data;
+  } sample_t;
+
+  // opcodes
+  localparam bit [3:0] OP_REG_WRITE = 4'd1;
+  localparam bit [3:0] OP_REG_READ = 4'd2;
+  localparam bit [3:0] OP_COEF_WRITE = 4'd3;
+  localparam bit [3:0] OP_COEF_READ = 4'd4;
+
+  // response statuses
+  localparam bit [3:0] ST_OK = 4'd0;
+  localparam bit [3:0] ST_LENGTH = 4'd1;
+  localparam bit [3:0] ST_OPCODE = 4'd2;
+  localparam bit [3:0] ST_ADDRESS = 4'd3;
+  localparam bit [3:0] ST_BUSY = 4'd4;
+  localparam bit [3:0] ST_ABORTED = 4'd5;
+
+  // registers
+  localparam int REG_ARM = 4;
+  localparam int REG_STATUS = 5;
+
+  // fixed timing
+  localparam int DEPTH = 22;
+  localparam int CHANGE_LEAD = 3;
+  localparam int RESPONSE_WAIT = 8;
+
+  // The interface leaves these transitions untimed, so status bits are not judged inside
+  // their windows. A request whose outcome would fall inside one counts as a bench error.
+  localparam int PRELOAD_FLOOR = 4;
+  localparam int SETTLE_FIRST = 2;
+  localparam int SETTLE_LAST = 30;
+  localparam int SWITCH_FIRST = 4;
+  localparam int SWITCH_LAST = 30;
+  localparam int SETTLE_EDGES = 4;
+
+  localparam int RING = 512;
+  localparam int HISTORY = 1024;
+  localparam int NEVER = 32'h7fffffff;
+
+  typedef enum int {PEND_NONE, PEND_WAIT, PEND_MARKED, PEND_SETTLE} pending_t;
+  typedef enum int {SW_IDLE, SW_PRELOAD, SW_READY, SW_SWITCHING, SW_SETTLE} phase_t;
+
+  class nlc_response;
+    int request_edge;
+    bit [15:0] words[$];
+    bit [15:0] care[$];
+    bit status_read;
+    int window_end;
+    bit coef_write;
+    int coef_word;
+    bit [63:0] coef_data;
+    bit header_seen;
+    bit late;
+  endclass
+
+  class nlc_model;
+
+    // results
+    int errors;
+    int bench_errors;
+    int outputs_checked;
+    int blanks_checked;
+    int responses_checked;
+    int edge_count;
+    bit reset_seen;
+
+    // coverage of the numeric and control cases
+    int ties_plus;
+    int ties_minus;
+    int ties_other;
+    int k_high;
+    int k_low;
+    int sum_high;
+    int sum_low;
+    int terms_blanked;
+    int skips;
+    int repeats;
+    int changes;
+    int switches;
+    int switch_skipped;
+    int switch_repeated;
+    int aborts;
+    int strays;
+    int status_count[16];
+
+    // last status word seen on a STATUS read
+    bit [15:0] status_seen;
+    int status_reads_seen;
+
+    // expected outputs of the last edge
+    bit out_defined;
+    bit out_valid;
+    bit [127:0] out_sym;
+    int out_time;
+
+    // input port register
+    sample_t port;
+    int port_slot;
+
+    // stream
+    int slot_count;
+    logic [127:0] slot_sym[RING];
+    bit slot_valid[RING];
+    bit slot_frame[RING];
+    int presented[BANDS][RING];
+
+    // skew per band
+    int skew_reg[BANDS];
+    int live_skew[BANDS];
+    pending_t pending[BANDS];
+    int change_write[BANDS];
+    int change_skew[BANDS];
+    int change_time[BANDS];
+    bit change_moved[BANDS];
+    int settle_countdown[BANDS];
+
+    // coefficient switch
+    phase_t phase;
+    int arm_reg;
+    int arm_edge;
+    int ready_edge;
+    int switch_marker;
+    int switch_edge;
+    int switch_time[BANDS];
+    bit switch_applied[BANDS];
+    int switch_countdown;
+    bit switched_once;
+    int active_set;
+
+    // coefficient banks, [band][polarization][group]
+    int active_re[BANDS][2][GROUPS];
+    int active_im[BANDS][2][GROUPS];
+    int shadow_re[BANDS][2][GROUPS];
+    int shadow_im[BANDS][2][GROUPS];
+
+    // coefficient memory, kept through reset
+    bit [63:0] memory[128];
+    bit memory_known[128];
+
+    // configuration parser and responses
+    bit packet_open;
+    bit [15:0] packet_words[$];
+    int packet_length;
+    nlc_response queue[$];
+    int word_index;
+    int last_word_edge;
+    bit flush;
+
+    // status seen by reads, per edge
+    bit [15:0] status_value[HISTORY];
+    bit [15:0] status_care[HISTORY];
+    bit status_pair[HISTORY];
+
+    int report_limit;
+
+    function new();
+      errors = 0;
+      bench_errors = 0;
+      report_limit = 30;
+      edge_count = 0;
+      reset_seen = 0;
+      out_defined = 0;
+      foreach (memory_known[i]) memory_known[i] = 0;
+      flush = 0;
+      word_index = 0;
+      last_word_edge = -NEVER;
+      clear();
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= report_limit)
+        $display("ERROR edge %0d: %s", edge_count, text);
+    endfunction
+
+    function void bench_fail(string text);
+      bench_errors++;
+      errors++;
+      if (errors <= report_limit)
+        $display("ERROR edge %0d: bench: %s", edge_count, text);
+    endfunction
+
+    // reset state
+    function void clear();
+      port = '0;
+      port_slot = -1;
+      slot_count = 0;
+      foreach (slot_valid[i]) begin
+        slot_valid[i] = 0;
+        slot_frame[i] = 0;
+        slot_sym[i] = '0;
+      end
+      foreach (presented[b, i]) presented[b][i] = -1;
+      for (int b = 0; b < BANDS; b++) begin
+        skew_reg[b] = 0;
+        live_skew[b] = 0;
+        pending[b] = PEND_NONE;
+        change_write[b] = 0;
+        change_skew[b] = 0;
+        change_time[b] = NEVER;
+        change_moved[b] = 1;
+        settle_countdown[b] = 0;
+        switch_time[b] = NEVER;
+        switch_applied[b] = 0;
+      end
+      foreach (active_re[b, p, g]) begin
+        active_re[b][p][g] = 0;
+        active_im[b][p][g] = 0;
+        shadow_re[b][p][g] = 0;
+        shadow_im[b][p][g] = 0;
+      end
+      phase = SW_IDLE;
+      arm_reg = 0;
+      switched_once = 0;
+      active_set = 0;
+      switch_countdown = 0;
+      packet_open = 0;
+      packet_words.delete();
+      packet_length = 0;
+    endfunction
+
+    // slot lookups
+    function int present(int band, int aligned);
+      if (aligned < 0)
+        return -1;
+      if (aligned >= slot_count) begin
+        bench_fail($sformatf("aligned time %0d looked up before its slot", aligned));
+        return -1;
+      end
+      return presented[band][aligned % RING];
+    endfunction
+
+    function bit valid_slot(int slot);
+      if (slot < 0)
+        return 0;
+      return slot_valid[slot % RING];
+    endfunction
+
+    function int sample(int slot, int band, int pol, int part);
+      logic [127:0] sym = slot_sym[slot % RING];
+      return int'($signed(sym[32 * band + 16 * pol + 8 * part +: 8]));
+    endfunction
+
+    static function int level(int x);
+      if (x < -64)
+        return -3;
+      if (x < 0)
+        return -1;
+      if (x < 64)
+        return 1;
+      return 3;
+    endfunction
+
+    static function int clamp(int x, int low, int high);
+      return x < low ? low : x > high ? high : x;
+    endfunction
+
+    // one output of one aligned time
+    function void correct(int band, int pol, int aligned, output int k_re, output int k_im);
+      int sum_re[GROUPS];
+      int sum_im[GROUPS];
+      longint e_re;
+      longint e_im;
+      longint r_re;
+      longint r_im;
+      for (int g = 0; g < GROUPS; g++) begin
+        sum_re[g] = 0;
+        sum_im[g] = 0;
+      end
+
+      for (int k = 0; k < TERMS; k++) begin
+        term_t entry = TERM_TABLE[k];
+        int source = source_band(band, int'(entry.role));
+        int pols[3];
+        int offsets[3];
+        int re[3];
+        int im[3];
+        bit ok = 1;
+        int a_re, a_im, t_re, t_im, group;
+        pols[0] = entry.first_pol ? 1 - pol : pol;
+        pols[1] = entry.second_pol ? 1 - pol : pol;
+        pols[2] = entry.third_pol ? 1 - pol : pol;
+        offsets[0] = int'(entry.first_offset);
+        offsets[1] = int'(entry.second_offset);
+        offsets[2] = int'(entry.third_offset);
+        for (int f = 0; f < 3; f++) begin
+          int slot = present(source, aligned + offsets[f]);
+          if (!valid_slot(slot)) begin
+            ok = 0;
+            re[f] = 0;
+            im[f] = 0;
+          end else begin
+            re[f] = level(sample(slot, source, pols[f], 0));
+            im[f] = level(sample(slot, source, pols[f], 1));
+          end
+        end
+        if (!ok) begin
+          terms_blanked++;
+          continue;
+        end
+
+        // d1 * d2 * conj(d3)
+        a_re = re[0] * re[1] - im[0] * im[1];
+        a_im = re[0] * im[1] + im[0] * re[1];
+        t_re = a_re * re[2] + a_im * im[2];
+        t_im = a_im * re[2] - a_re * im[2];
+        group = term_group(k);
+        sum_re[group] += t_re;
+        sum_im[group] += t_im;
+      end
+
+      e_re = 0;
+      e_im = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        e_re += longint'(active_re[band][pol][g]) * sum_re[g] - longint'(active_im[band][pol][g]) * sum_im[g];
+        e_im += longint'(active_re[band][pol][g]) * sum_im[g] + longint'(active_im[band][pol][g]) * sum_re[g];
+      end
+      note_rounding(e_re);
+      note_rounding(e_im);
+      r_re = (e_re + 64) >>> ROUND_SHIFT;
+      r_im = (e_im + 64) >>> ROUND_SHIFT;
+      k_re = clamp(int'(r_re), -128, 127);
+      k_im = clamp(int'(r_im), -128, 127);
+    endfunction
+
+    function void note_rounding(longint e);
+      longint r = (e + 64) >>> ROUND_SHIFT;
+      if (e == 64)
+        ties_plus++;
+      else if (e == -64)
+        ties_minus++;
+      else if ((e & 127) == 64)
+        ties_other++;
+      if (r > 127)
+        k_high++;
+      if (r < -128)
+        k_low++;
+    endfunction
+
+    // output port register on an open edge
+    function void output_time(int aligned);
+      out_valid = 1;
+      out_time = aligned;
+      for (int b = 0; b < BANDS; b++) begin
+        if (switch_time[b] != NEVER && !switch_applied[b] && aligned >= switch_time[b]) begin
+          active_re[b] = shadow_re[b];
+          active_im[b] = shadow_im[b];
+          switch_applied[b] = 1;
+        end
+        if (!valid_slot(present(b, aligned)))
+          out_valid = 0;
+      end
+      out_sym = '0;
+      if (!out_valid)
+        return;
+
+      for (int b = 0; b < BANDS; b++) begin
+        int slot = present(b, aligned);
+        for (int p = 0; p < 2; p++) begin
+          int k_re, k_im, y_re, y_im;
+          correct(b, p, aligned, k_re, k_im);
+          y_re = sample(slot, b, p, 0) + k_re;
+          y_im = sample(slot, b, p, 1) + k_im;
+          if (y_re > 127 || y_im > 127)
+            sum_high++;
+          if (y_re < -128 || y_im < -128)
+            sum_low++;
+          out_sym[32 * b + 16 * p +: 8] = 8'(clamp(y_re, -128, 127));
+          out_sym[32 * b + 16 * p + 8 +: 8] = 8'(clamp(y_im, -128, 127));
+        end
+      end
+    endfunction
+
+    // one rising edge of clk, with the values it samples
+    function void step(sample_t in);
+      edge_count++;
+
+      // responses owed before a reset could still leave on the edge that sampled it
+      if (flush) begin
+        drop_responses();
+        flush = 0;
+      end
+
+      // output port register
+      out_defined = reset_seen;
+      out_valid = 0;
+      out_time = -NEVER;
+      if (port.rst_n && !port.hold && port_slot >= 0)
+        output_time(port_slot - DEPTH + 1);
+
+      // the edge that samples a low reset clears everything on the next one
+      if (!in.rst_n) begin
+        flush = 1;
+        clear();
+        reset_seen = 1;
+        record_status();
+        return;
+      end
+
+      if (in.cfg_valid)
+        take_word(in.cfg_first, in.cfg_last, in.cfg_data);
+
+      port_slot = -1;
+      if (!in.hold)
+        accept_slot(in);
+
+      for (int b = 0; b < BANDS; b++)
+        if (settle_countdown[b] > 0) begin
+          settle_countdown[b]--;
+          if (settle_countdown[b] == 0)
+            pending[b] = PEND_NONE;
+        end
+      if (switch_countdown > 0) begin
+        switch_countdown--;
+        if (switch_countdown == 0) begin
+          phase = SW_IDLE;
+          switched_once = 1;
+          active_set = arm_reg;
+        end
+      end
+
+      port = in;
+      record_status();
+    endfunction
+
+    function void accept_slot(sample_t in);
+      int n = slot_count;
+      bit marker = in.valid && in.frame;
+      slot_count++;
+      port_slot = n;
+      slot_sym[n % RING] = in.sym;
+      slot_valid[n % RING] = in.valid;
+      slot_frame[n % RING] = in.frame;
+
+      // a marker leaves the port register on the next edge
+      if (marker) begin
+        for (int b = 0; b < BANDS; b++)
+          if (pending[b] == PEND_WAIT && edge_count + 1 >= change_write[b] + CHANGE_LEAD) begin
+            pending[b] = PEND_MARKED;
+            change_time[b] = n + live_skew[b];
+            change_moved[b] = 0;
+            changes++;
+            if (change_skew[b] < live_skew[b])
+              skips++;
+            if (change_skew[b] > live_skew[b])
+              repeats++;
+          end
+        if (phase == SW_PRELOAD && edge_count > arm_edge + PRELOAD_FLOOR)
+          bench_fail("marker while the preload may be finishing");
+        if (phase == SW_READY) begin
+          phase = SW_SWITCHING;
+          switch_marker = n;
+          switch_edge = edge_count;
+          for (int b = 0; b < BANDS; b++) begin
+            switch_time[b] = NEVER;
+            switch_applied[b] = 0;
+          end
+        end
+      end
+
+      // slot presented by each band at aligned time n
+      for (int b = 0; b < BANDS; b++) begin
+        if ((pending[b] == PEND_MARKED || pending[b] == PEND_SETTLE) && !change_moved[b] && n > change_time[b]) begin
+          live_skew[b] = change_skew[b];
+          change_moved[b] = 1;
+        end
+        presented[b][n % RING] = n - live_skew[b];
+      end
+
+      // pending changes settle once both streams have passed the marker
+      for (int b = 0; b < BANDS; b++) begin
+        if (pending[b] == PEND_MARKED && n >= change_time[b] + SETTLE_FIRST)
+          pending[b] = PEND_SETTLE;
+        if (pending[b] == PEND_SETTLE && settle_countdown[b] == 0 && n >= change_time[b] + SETTLE_LAST)
+          settle_countdown[b] = SETTLE_EDGES + 1;
+      end
+
+      // each band switches where its slot reaches the switch marker
+      if (phase == SW_SWITCHING || phase == SW_SETTLE) begin
+        int last = -NEVER;
+        bit all = 1;
+        for (int b = 0; b < BANDS; b++) begin
+          int slot = presented[b][n % RING];
+          if (switch_time[b] == NEVER && slot >= 0 && 8'(slot - switch_marker) < 8'd128) begin
+            switch_time[b] = n;
+            switches++;
+            if (slot != switch_marker)
+              switch_skipped++;
+          end else if (switch_time[b] != NEVER && slot == switch_marker)
+            switch_repeated++;
+          if (switch_time[b] == NEVER)
+            all = 0;
+          else if (switch_time[b] > last)
+            last = switch_time[b];
+        end
+        if (all && phase == SW_SWITCHING && n >= last + SWITCH_FIRST)
+          phase = SW_SETTLE;
+        if (phase == SW_SETTLE && switch_countdown == 0 && n >= last + SWITCH_LAST)
+          switch_countdown = SETTLE_EDGES + 1;
+      end
+    endfunction
+
+    // configuration parser
+    function void take_word(bit first, bit last, bit [15:0] data);
+      if (first) begin
+        if (packet_open) begin
+          aborts++;
+          respond(packet_words[0][15:12], ST_ABORTED, packet_words[0][7:0]);
+        end
+        packet_open = 1;
+        packet_words.delete();
+        packet_words.push_back(data);
+        packet_length = 1;
+      end else if (!packet_open) begin
+        strays++;
+        return;
+      end else begin
+        packet_length++;
+        if (packet_words.size() < 8)
+          packet_words.push_back(data);
+      end
+      if (last) begin
+        packet_open = 0;
+        execute();
+      end
+    endfunction
+
+    function nlc_response respond(bit [3:0] opcode, bit [3:0] status, bit [7:0] argument);
+      nlc_response r = new();
+      r.request_edge = edge_count;
+      r.words.push_back({opcode, status, argument});
+      r.care.push_back(16'hffff);
+      r.status_read = 0;
+      r.coef_write = 0;
+      r.header_seen = 0;
+      r.late = 0;
+      r.window_end = NEVER;
+      queue.push_back(r);
+      status_count[status]++;
+      return r;
+    endfunction
+
+    // a request that changes the status closes the window of earlier status reads
+    function void close_status_reads();
+      foreach (queue[i])
+        if (queue[i].status_read && queue[i].window_end == NEVER)
+          queue[i].window_end = edge_count - 1;
+    endfunction
+
+    function int opcode_length(bit [3:0] opcode);
+      return opcode == OP_REG_WRITE || opcode == OP_REG_READ ? 2 : 5;
+    endfunction
+
+    function void execute();
+      bit [15:0] header = packet_words[0];
+      bit [3:0] opcode = header[15:12];
+      bit [7:0] argument = header[7:0];
+      int word = int'(header[6:0]);
+      nlc_response r;
+
+      if (opcode < OP_REG_WRITE || opcode > OP_COEF_READ) begin
+        void'(respond(opcode, ST_OPCODE, argument));
+        return;
+      end
+      if (packet_length != opcode_length(opcode)) begin
+        void'(respond(opcode, ST_LENGTH, argument));
+        return;
+      end
+
+      case (opcode)
+        OP_REG_WRITE: register_write(int'(argument), packet_words[1]);
+        OP_REG_READ: begin
+          if (argument > REG_STATUS) begin
+            void'(respond(opcode, ST_ADDRESS, argument));
+          end else begin
+            r = respond(opcode, ST_OK, argument);
+            r.care.push_back(16'hffff);
+            if (argument < BANDS)
+              r.words.push_back(16'(skew_reg[argument]));
+            else if (argument == REG_ARM)
+              r.words.push_back(16'(arm_reg));
+            else begin
+              r.words.push_back(16'h0);
+              r.status_read = 1;
+            end
+          end
+        end
+        OP_COEF_WRITE: begin
+          bit [63:0] data = {packet_words[4], packet_words[3], packet_words[2], packet_words[1]};
+          if (phase == SW_PRELOAD && word / 16 == arm_reg && word % 2 == 0
+              && (!memory_known[word] || memory[word] != data))
+            bench_fail($sformatf("coefficient word %0d changed during its preload", word));
+          r = respond(opcode, ST_OK, argument);
+          r.coef_write = 1;
+          r.coef_word = word;
+          r.coef_data = data;
+          memory[word] = data;
+          memory_known[word] = 1;
+        end
+        OP_COEF_READ: begin
+          r = respond(opcode, ST_OK, argument);
+          for (int j = 0; j < 4; j++) begin
+            r.words.push_back(memory[word][16 * j +: 16]);
+            r.care.push_back(memory_known[word] ? 16'hffff : 16'h0);
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void register_write(int address, bit [15:0] data);
+      bit [3:0] opcode = OP_REG_WRITE;
+      if (address < BANDS) begin
+        if (data[15:6] != 0)
+          bench_fail("skew write with bits above the field");
+        if (data[5:0] > MAX_SKEW) begin
+          void'(respond(opcode, ST_ADDRESS, 8'(address)));
+        end else if (pending[address] == PEND_SETTLE) begin
+          bench_fail($sformatf("skew write to band %0d while its change may be settling", address));
+          void'(respond(opcode, ST_BUSY, 8'(address)));
+        end else if (pending[address] != PEND_NONE) begin
+          void'(respond(opcode, ST_BUSY, 8'(address)));
+        end else begin
+          void'(respond(opcode, ST_OK, 8'(address)));
+          close_status_reads();
+          skew_reg[address] = int'(data[5:0]);
+          pending[address] = PEND_WAIT;
+          change_write[address] = edge_count;
+          change_skew[address] = int'(data[5:0]);
+          change_time[address] = NEVER;
+          change_moved[address] = 0;
+        end
+      end else if (address == REG_ARM) begin
+        if (data[15:3] != 0)
+          bench_fail("arm write with bits above the field");
+        if (phase == SW_SETTLE || switch_countdown > 0) begin
+          bench_fail("arm while the last switch may be finishing");
+          void'(respond(opcode, ST_BUSY, 8'(address)));
+        end else if (phase != SW_IDLE) begin
+          void'(respond(opcode, ST_BUSY, 8'(address)));
+        end else begin
+          void'(respond(opcode, ST_OK, 8'(address)));
+          close_status_reads();
+          arm(int'(data[2:0]));
+        end
+      end else begin
+        void'(respond(opcode, ST_ADDRESS, 8'(address)));
+      end
+    endfunction
+
+    // the preload takes the set as it stands at the arm
+    function void arm(int set);
+      arm_reg = set;
+      arm_edge = edge_count;
+      phase = SW_PRELOAD;
+      for (int b = 0; b < BANDS; b++)
+        for (int p = 0; p < 2; p++) begin
+          int word = 16 * set + 2 * (2 * b + p);
+          if (!memory_known[word])
+            bench_fail($sformatf("arming set %0d with coefficient word %0d unwritten", set, word));
+          for (int g = 0; g < GROUPS; g++) begin
+            bit [15:0] c = memory[word][16 * (g % 4) +: 16];
+            shadow_re[b][p][g] = int'($signed(c[7:0]));
+            shadow_im[b][p][g] = int'($signed(c[15:8]));
+          end
+        end
+    endfunction
+
+    // status as a read would see it after this edge
+    function void record_status();
+      bit [15:0] value = 0;
+      bit [15:0] care = 16'hffff;
+      bit pair = 0;
+      int slot = edge_count % HISTORY;
+
+      for (int b = 0; b < BANDS; b++)
+        case (pending[b])
+          PEND_WAIT, PEND_MARKED: value[b] = 1;
+          PEND_SETTLE: care[b] = 0;
+          default: ;
+        endcase
+
+      case (phase)
+        SW_PRELOAD: begin
+          care[5:4] = 0;
+          pair = 1;
+        end
+        SW_READY: value[5] = 1;
+        SW_SWITCHING: begin
+          if (edge_count <= switch_edge + 3)
+            care[6:5] = 0;
+          else
+            value[6] = 1;
+        end
+        SW_SETTLE: care[6] = 0;
+        default: ;
+      endcase
+      if (switch_countdown > 0)
+        care[6] = 0;
+
+      value[7] = switched_once;
+      if ((phase == SW_SETTLE || switch_countdown > 0) && !switched_once)
+        care[7] = 0;
+
+      if (phase == SW_SWITCHING || phase == SW_SETTLE || switch_countdown > 0)
+        care[10:8] = 0;
+      else if (switched_once)
+        value[10:8] = 3'(active_set);
+      else if (phase != SW_IDLE)
+        care[10:8] = 0;
+
+      status_value[slot] = value;
+      status_care[slot] = care;
+      status_pair[slot] = pair;
+    endfunction
+
+    // status over the edges a read may have sampled
+    function void status_expect(nlc_response r, output bit [15:0] value, output bit [15:0] care, output bit pair);
+      int last = edge_count < r.window_end ? edge_count : r.window_end;
+      value = status_value[r.request_edge % HISTORY];
+      care = 16'hffff;
+      pair = 1;
+      if (last - r.request_edge >= HISTORY - 8 || last < r.request_edge) begin
+        care = 16'hf800;
+        pair = 0;
+        return;
+      end
+      for (int e = r.request_edge; e <= last; e++) begin
+        care &= status_care[e % HISTORY] & ~(status_value[e % HISTORY] ^ value);
+        pair &= status_pair[e % HISTORY];
+      end
+    endfunction
+
+    // reset drops the responses still owed, and leaves a coefficient write that may not have landed unknown
+    function void drop_responses();
+      foreach (queue[i])
+        if (queue[i].coef_write && !queue[i].header_seen)
+          memory_known[queue[i].coef_word] = 0;
+      queue.delete();
+      word_index = 0;
+      last_word_edge = -NEVER;
+    endfunction
+
+    // output port checks, after the edge just stepped
+    function void check_stream(logic valid, logic [127:0] sym);
+      if (!out_defined)
+        return;
+      if (valid !== out_valid) begin
+        fail($sformatf("out_valid %b, expected %b (aligned time %0d)", valid, out_valid, out_time));
+        return;
+      end
+      if (!out_valid) begin
+        blanks_checked++;
+        return;
+      end
+      outputs_checked++;
+      if (sym !== out_sym)
+        for (int b = 0; b < BANDS; b++)
+          if (sym[32 * b +: 32] !== out_sym[32 * b +: 32])
+            fail($sformatf("band %0d of aligned time %0d (slot %0d): out_sym %h, expected %h",
+                           b, out_time, present(b, out_time), sym[32 * b +: 32], out_sym[32 * b +: 32]));
+    endfunction
+
+    function void check_config(logic valid, logic first, logic last, logic [15:0] data);
+      nlc_response r;
+      if (!out_defined)
+        return;
+
+      if (valid !== 1'b1) begin
+        if (valid !== 1'b0)
+          fail($sformatf("cfg_out_valid is %b", valid));
+        if (word_index > 0)
+          fail("response words are not consecutive");
+        if (queue.size() > 0 && word_index == 0) begin
+          r = queue[0];
+          if (!r.late && edge_count > response_deadline(r)) begin
+            fail($sformatf("no response to the request ending at edge %0d", r.request_edge));
+            r.late = 1;
+          end
+        end
+        return;
+      end
+
+      if (queue.size() == 0) begin
+        fail($sformatf("response word %h with no request owed", data));
+        return;
+      end
+      r = queue[0];
+      if (word_index == 0) begin
+        r.header_seen = 1;
+        if (edge_count > response_deadline(r) && !r.late)
+          fail($sformatf("header of the request ending at edge %0d left at edge %0d", r.request_edge, edge_count));
+      end
+
+      if (r.status_read && word_index == 1)
+        check_status_word(r, data);
+      else if ((data & r.care[word_index]) !== (r.words[word_index] & r.care[word_index]))
+        fail($sformatf("response word %0d is %h, expected %h (request ending at edge %0d)",
+                       word_index, data, r.words[word_index], r.request_edge));
+      if (first !== (word_index == 0))
+        fail($sformatf("cfg_out_first %b on response word %0d", first, word_index));
+      if (last !== (word_index == r.words.size() - 1))
+        fail($sformatf("cfg_out_last %b on response word %0d of %0d", last, word_index, r.words.size()));
+
+      word_index++;
+      if (word_index == r.words.size()) begin
+        responses_checked++;
+        word_index = 0;
+        last_word_edge = edge_count;
+        void'(queue.pop_front());
+      end
+    endfunction
+
+    function int response_deadline(nlc_response r);
+      int wait_edge = r.request_edge + RESPONSE_WAIT;
+      return last_word_edge + 1 > wait_edge ? last_word_edge + 1 : wait_edge;
+    endfunction
+
+    function void check_status_word(nlc_response r, logic [15:0] data);
+      bit [15:0] value, care;
+      bit pair;
+      status_expect(r, value, care, pair);
+      if ((data & care) !== (value & care))
+        fail($sformatf("STATUS read %h, expected %h under mask %h", data, value, care));
+      if (pair && data[4] === data[5])
+        fail($sformatf("STATUS read %h during a preload: exactly one of bits 4 and 5 must be set", data));
+      status_seen = data;
+      status_reads_seen++;
+      if (phase == SW_PRELOAD && pair && data[5] === 1'b1 && r.request_edge > arm_edge) begin
+        phase = SW_READY;
+        ready_edge = edge_count;
+      end
+    endfunction
+
+    // queries for the stimulus
+    function bit marker_allowed(int at_edge);
+      return !(phase == SW_PRELOAD && at_edge > arm_edge + PRELOAD_FLOOR);
+    endfunction
+
+    function int responses_owed();
+      return queue.size() + (packet_open ? 1 : 0);
+    endfunction
+
+    function bit switch_idle();
+      return phase == SW_IDLE && switch_countdown == 0;
+    endfunction
+
+    function bit band_idle(int band);
+      return pending[band] == PEND_NONE;
+    endfunction
+
+    // the latest switch has left every band
+    function bit switch_done();
+      return switched_once && switch_idle();
+    endfunction
+
+  endclass
+
+endpackage
