@@ -55,7 +55,9 @@ define_pdn_grid -name coefficient -macro -cells fakeram7_128x64 -halo 2 -voltage
 set width [expr {double([[[ord::get_db] findMaster fakeram7_128x64] getWidth]) / $unit}]
 add_pdn_stripe -grid coefficient -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0 \
     -number_of_straps [expr {int(($width - 1.0 - 0.312) / 2.7) + 1}]
+add_pdn_stripe -grid coefficient -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid coefficient -layers {M4 M5}
 add_pdn_connect -grid coefficient -layers {M5 M6}
+add_pdn_connect -grid coefficient -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

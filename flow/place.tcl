@@ -16,7 +16,7 @@ read_liberty $lib_dir/fakeram7_128x64.lib
 read_db $results/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
+set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # taps
