@@ -519,7 +519,7 @@ package nlc_model_pkg;
       if (first) begin
         if (packet_open) begin
           aborts++;
-          respond(packet_words[0][15:12], ST_ABORTED, packet_words[0][7:0]);
+          void'(respond(packet_words[0][15:12], ST_ABORTED, packet_words[0][7:0]));
         end
         packet_open = 1;
         packet_words.delete();
