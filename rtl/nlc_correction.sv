@@ -27,8 +27,8 @@ module nlc_correction
   localparam int SAMPLE_MIN = -(2 ** (SAMPLE_WIDTH - 1));
 
   function automatic bit is_source(input int source);
-    return source == BAND || source == source_band(BAND, ROLE_LOWER) ||
-           source == source_band(BAND, ROLE_UPPER);
+    return source == BAND || source == source_band(BAND, int'(ROLE_LOWER)) ||
+           source == source_band(BAND, int'(ROLE_UPPER));
   endfunction
 
   // K = clamp(floor((E/2 + 32) / 64))
