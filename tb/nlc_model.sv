@@ -95,6 +95,7 @@ package nlc_model_pkg;
     int switch_repeated;
     int aborts;
     int strays;
+    int deepest_backlog;
     int status_count[16];
 
     // last status word seen on a STATUS read
@@ -170,6 +171,41 @@ package nlc_model_pkg;
     function new();
       errors = 0;
       bench_errors = 0;
+      outputs_checked = 0;
+      blanks_checked = 0;
+      responses_checked = 0;
+      ties_plus = 0;
+      ties_minus = 0;
+      ties_other = 0;
+      k_high = 0;
+      k_low = 0;
+      sum_high = 0;
+      sum_low = 0;
+      terms_blanked = 0;
+      skips = 0;
+      repeats = 0;
+      changes = 0;
+      switches = 0;
+      switch_skipped = 0;
+      switch_repeated = 0;
+      aborts = 0;
+      strays = 0;
+      deepest_backlog = 0;
+      foreach (status_count[i]) status_count[i] = 0;
+      status_seen = 0;
+      status_reads_seen = 0;
+      out_valid = 0;
+      out_sym = '0;
+      out_time = 0;
+      arm_edge = 0;
+      ready_edge = 0;
+      switch_marker = 0;
+      switch_edge = 0;
+      foreach (status_value[i]) begin
+        status_value[i] = 0;
+        status_care[i] = 0;
+        status_pair[i] = 0;
+      end
       report_limit = 30;
       edge_count = 0;
       reset_seen = 0;
@@ -550,6 +586,8 @@ package nlc_model_pkg;
       r.late = 0;
       r.window_end = NEVER;
       queue.push_back(r);
+      if (queue.size() > deepest_backlog)
+        deepest_backlog = queue.size();
       status_count[status]++;
       return r;
     endfunction

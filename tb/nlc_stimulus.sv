@@ -60,6 +60,7 @@ package nlc_stimulus_pkg;
     int frame_gap;
     int forced_markers[$];
     int forced_slots[$];
+    int forced_holds[$];
     logic [127:0] extreme_sym;
 
     // configuration stimulus
@@ -200,6 +201,7 @@ package nlc_stimulus_pkg;
       int at = model.edge_count + 1;
       bit marker_forced = 0;
       bit slot_forced = 0;
+      bit hold_forced = 0;
       bit hold;
       bit valid;
       bit marker;
@@ -220,10 +222,16 @@ package nlc_stimulus_pkg;
         slot_forced = 1;
         void'(forced_slots.pop_front());
       end
+      while (forced_holds.size() > 0 && forced_holds[0] < at)
+        void'(forced_holds.pop_front());
+      if (forced_holds.size() > 0 && forced_holds[0] == at) begin
+        hold_forced = 1;
+        void'(forced_holds.pop_front());
+      end
 
       if (marker_forced || slot_forced)
         hold = 0;
-      else if (!stream_on || hold_high || (at >= hold_from && at < hold_until))
+      else if (!stream_on || hold_high || hold_forced || (at >= hold_from && at < hold_until))
         hold = 1;
       else if (hold_run > 0) begin
         hold = 1;
@@ -437,6 +445,11 @@ package nlc_stimulus_pkg;
       forced_slots.sort();
     endfunction
 
+    function void force_hold(int at);
+      forced_holds.push_back(at);
+      forced_holds.sort();
+    endfunction
+
     task read_status(output bit [15:0] value);
       int seen = model.status_reads_seen;
       int waited = 0;
@@ -563,9 +576,9 @@ package nlc_stimulus_pkg;
       cycles(DEPTH + MAX_SKEW + 40);
       $display("%0d edges, checked %0d outputs, %0d blank cycles, %0d responses",
                model.edge_count, model.outputs_checked, model.blanks_checked, model.responses_checked);
-      $display("ties %0d/%0d/%0d, clamps %0d/%0d, saturations %0d/%0d, skips %0d, repeats %0d, switches %0d",
+      $display("ties %0d/%0d/%0d, clamps %0d/%0d, saturations %0d/%0d, skips %0d, repeats %0d, switches %0d, backlog %0d",
                model.ties_plus, model.ties_minus, model.ties_other, model.k_high, model.k_low,
-               model.sum_high, model.sum_low, model.skips, model.repeats, model.switches);
+               model.sum_high, model.sum_low, model.skips, model.repeats, model.switches, model.deepest_backlog);
       expect_count("outputs checked", model.outputs_checked, 100);
       finish_now();
     endtask
@@ -690,14 +703,25 @@ package nlc_stimulus_pkg;
       finish_test();
     endtask
 
-    // a marker at an exact distance from a skew write's last word
-    task change_at(int band, int skew, int distance);
+    // A marker at an exact distance from a skew write's last word, with held cycles around it.
+    // With the random hold off, the distance can also set the parity of the marker's aligned time.
+    task change_at(int band, int skew, int distance, int hold_before = 0, int hold_after = 0,
+                   int aligned_parity = -1);
       int written;
       wait_band(band);
       markers_blocked = 1;
       cycles(4);
       written = reg_write(band, skew);
+      if (aligned_parity >= 0) begin
+        int marker = model.slot_count + written + distance - model.edge_count - 1 - hold_before;
+        if ((marker + model.skew_reg[band] + aligned_parity) % 2 != 0)
+          distance++;
+      end
       force_marker(written + distance);
+      for (int i = 1; i <= hold_before; i++)
+        force_hold(written + distance - i);
+      for (int i = 1; i <= hold_after; i++)
+        force_hold(written + distance + i);
       if (distance < CHANGE_LEAD - 1)
         force_marker(written + CHANGE_LEAD + 3);
       while (model.edge_count < written + CHANGE_LEAD + 4)
@@ -751,6 +775,30 @@ package nlc_stimulus_pkg;
       change_at(1, 31, 2);
       wait_bands();
       cycles(100);
+
+      // rises of 16 to 19 slots and of the whole range on every band, with the marker at odd and
+      // even aligned times, and the falls back
+      hold_pct = 0;
+      for (int b = 0; b < BANDS; b++)
+        for (int step = 16; step <= 20; step++)
+          for (int parity = 0; parity < 2; parity++) begin
+            int rise = step == 20 ? MAX_SKEW : step;
+            int low = $urandom_range(MAX_SKEW - rise, 0);
+            change_at(b, low, $urandom_range(5, 2), 0, $urandom_range(2, 0));
+            change_at(b, low + rise, $urandom_range(4, 2), $urandom_range(1, 0), $urandom_range(2, 0), parity);
+          end
+      wait_bands();
+      hold_pct = 10;
+
+      // every band leaving small skews of both parities, where the decision stream reads the
+      // marker's word right after the decision, with held cycles on either side of the marker
+      for (int b = 0; b < BANDS; b++)
+        for (int i = 0; i < 12; i++) begin
+          int old = i < 8 ? i : $urandom_range(MAX_SKEW, 8);
+          change_at(b, old, $urandom_range(5, 2), $urandom_range(3, 0), $urandom_range(3, 0));
+          change_at(b, $urandom_range(MAX_SKEW, 0), $urandom_range(5, 2), $urandom_range(3, 0), $urandom_range(3, 0));
+        end
+      wait_bands();
 
       // one marker carries a change and the switch
       wait_switch();
@@ -863,7 +911,10 @@ package nlc_stimulus_pkg;
         while (model.edge_count < armed)
           @(driven);
         while (model.phase == SW_PRELOAD) begin
+          int word = 16 * set + 2 * $urandom_range(7, 0);
           side_request();
+          // the order of a write and the preload is free, so the word keeps its value
+          void'(coef_write(word, model.memory[word]));
           read_status(status);
         end
         void'(reg_write(REG_ARM, set));
@@ -1016,6 +1067,20 @@ package nlc_stimulus_pkg;
       end
       wait_config();
 
+      // long responses ahead of one-word requests build the deepest backlog of responses
+      repeat (8) begin
+        repeat ($urandom_range(4, 1))
+          void'(coef_read($urandom_range(127, 0)));
+        repeat ($urandom_range(40, 10)) begin
+          packet.delete();
+          packet.push_back({4'($urandom_range(15, 0)), 12'($urandom)});
+          // an open packet cut by a one-word packet gives two responses on one edge
+          void'(push_packet(packet, 1, chance(50)));
+        end
+        void'(reg_read($urandom_range(7, 0)));
+        wait_config();
+      end
+
       // words of one packet spread over idle cycles
       gap_pct = 40;
       repeat (150) begin
@@ -1035,6 +1100,7 @@ package nlc_stimulus_pkg;
       expect_count("aborted packets", model.aborts, 60);
       expect_count("stray words", model.strays, 20);
       expect_count("responses checked", model.responses_checked, 1500);
+      expect_count("responses owed at once", model.deepest_backlog, 8);
       finish_test();
     endtask
 
@@ -1208,6 +1274,7 @@ package nlc_stimulus_pkg;
     function int watchdog(string name);
       case (name)
         "workload": return 40000;
+        "skew_change": return 45000;
         "config": return 30000;
         "hold_config": return 30000;
         default: return 20000;
