@@ -282,6 +282,16 @@ wrapper loads the read data into a register on the edge after the read, so no
 stage depends on the macro holding its output. The deepest lag is 32 plus
 about 21 slots, within the SRAM's 128.
 
+A skew change can leave the change marker in the other half of its word from
+the one that the new lag reads first, and the stream would then need two
+words in one read period. Each band therefore keeps a marker store of two
+slot registers, which capture the change marker and the slot before it at the
+input and hold them until stream B has passed the marker. On the one read
+where the conflict arises the stream reads the first word at the new lag
+instead of the marker's word and takes the marker's slots from the store.
+Each stream runs three slots ahead of its output and takes every slot from
+the read word, its two saved halves or the store.
+
 The SRAM word has no spare bits, so the valid bits of the slots go through a
 sideband of 64 one-bit entries written with the slot and read at each band's
 two lags. The sequence number of a stream's slot is computed from the write
@@ -364,8 +374,9 @@ and outputs on the south half, in the bit order of the symbol spine. The four
 deskew SRAMs stand in one column about 10 um in from the west edge, band 0 at
 the north end, each mirrored so that its pin edge faces east. The slicers and
 windows sit east of the column, the engine slices are stacked north to south
-in band order across the middle, and the correction units lie south of them
-near the output pins. The coefficient SRAM is at the east edge at mid height
+in band order across the middle, and each correction unit lies beside the
+engine slice of its band, where most of its partial sums come from. The
+output port register sits in the strip in front of the SRAM column. The coefficient SRAM is at the east edge at mid height
 with its pins facing west. Macros get 2 um halos.
 
 Power
