@@ -375,8 +375,7 @@ deskew SRAMs stand in one column about 10 um in from the west edge, band 0 at
 the north end, each mirrored so that its pin edge faces east. The slicers and
 windows sit east of the column, the engine slices are stacked north to south
 in band order across the middle, and each correction unit lies beside the
-engine slice of its band, where most of its partial sums come from. The
-output port register sits in the strip in front of the SRAM column. The coefficient SRAM is at the east edge at mid height
+engine slice of its band, where most of its partial sums come from. The coefficient SRAM is at the east edge at mid height
 with its pins facing west. Macros get 2 um halos.
 
 Power
