@@ -126,6 +126,10 @@ status   name         meaning
 5        aborted      a new first word arrived before the last word
 ======= ============ ================================================
 
+Where several statuses apply, the first in this order is given: aborted,
+opcode, length, address, busy. Unused bits of a written register word are
+ignored, so a SKEW write takes bits 5:0 and an ARM write bits 2:0.
+
 A register read with status ok adds one data word. A coefficient read with
 status ok adds four data words, bits 15:0 first. Every other response is the
 header alone. A request whose status is not ok has no effect.
