@@ -1,5 +1,6 @@
 BUILD := build
 THREADS ?= 8
+override THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 GROUPS_SWEEP := 1 2 3
 
 design_key = $(shell python3 -c 'import json; value = json.load(open("design.json"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)
