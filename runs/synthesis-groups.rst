@@ -17,13 +17,13 @@ run to ``build/groups/N/summary.txt``.
 Results
 -------
 
-======== ============ ======== ================ ================ ===========
-GROUPS    logic cells  cells    cell area (um2)  with SRAMs (um2)  registers
-======== ============ ======== ================ ================ ===========
-1         29,616       29,625   4,576.9          5,838.1           6,151
-2         37,742       37,751   5,792.0          7,053.3           7,831
-3         43,828       43,846   6,737.3          7,998.5           9,175
-======== ============ ======== ================ ================ ===========
+======  ===========  ======  ===============  ================  =========
+GROUPS  logic cells  cells   cell area (um2)  with SRAMs (um2)  registers
+======  ===========  ======  ===============  ================  =========
+1       29,616       29,625  4,576.9          5,838.1           6,151
+2       37,742       37,751  5,792.0          7,053.3           7,831
+3       43,828       43,846  6,737.3          7,998.5           9,175
+======  ===========  ======  ===============  ================  =========
 
 Logic cells leave out buffers and tie cells. The cell count takes every
 instance, the five SRAM macros included, and the cell area leaves the
@@ -44,12 +44,12 @@ timing report (ideal clock, wires by fanout, the derates of the
 constraints) misses on 40 endpoints, all in the first stage of the complex
 multipliers of the correction units:
 
-=============================================== ========== ===========
-path                                             endpoints   worst (ps)
-=============================================== ========== ===========
-coefficient bank to ``high_re`` of the multiply  19          -33.6
-coefficient bank to ``high_im`` of the multiply  21          -30.6
-=============================================== ========== ===========
+===============================================  =========  ==========
+path                                             endpoints  worst (ps)
+===============================================  =========  ==========
+coefficient bank to ``high_re`` of the multiply  19         -33.6
+coefficient bank to ``high_im`` of the multiply  21         -30.6
+===============================================  =========  ==========
 
 ::
 
@@ -72,14 +72,14 @@ so the report saw 179 fF on one flop and a 2 ns slew. Synthesis now buffers
 every net with 16 or more data pins, and adds the 5% late derate so that
 the register paths leave placement some margin.
 
-============================================ ============== ==============
-GROUPS = 3                                    first run      final
-============================================ ============== ==============
-cells                                         43,766         43,846
-worst slack in the timing report (ps)         -2,431.9       -33.6
-failing endpoints                             613            40
-total negative slack (ps)                     -574,680.6     -526.5
-============================================ ============== ==============
+=====================================  ==========  ======
+GROUPS = 3                             first run   final
+=====================================  ==========  ======
+cells                                  43,766      43,846
+worst slack in the timing report (ps)  -2,431.9    -33.6
+failing endpoints                      613         40
+total negative slack (ps)              -574,680.6  -526.5
+=====================================  ==========  ======
 
 Not checked here
 ----------------
