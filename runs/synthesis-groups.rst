@@ -31,9 +31,8 @@ macros out.
 
 ``GROUPS = 3`` lies nearest 50,000 cells, 6,154 short of it, against 12,249
 short at 2. A step of ``GROUPS`` adds 8,126 cells from 1 to 2 and 6,095
-from 2 to 3. The count at 2 is 9% under the 41,500 of the size estimate in
-the plan. The counts are taken before the scan swap, the clock tree and the
-hold repair at the SRAM pins, which add cells in layout.
+from 2 to 3. The counts are taken before the scan swap, the clock tree and
+the hold repair at the SRAM pins, which add cells in layout.
 
 Timing at GROUPS = 3
 --------------------
