@@ -47,6 +47,7 @@ ports                             budget outside the block   mode
 ``cfg_in_*``                      550 ps input delay         func
 ``out_sym``, ``out_valid``        450 ps output delay        func
 ``cfg_out_*``                     550 ps output delay        func
+``scan_in``, ``scan_out``         550 ps                     func
 every port                        4.0 ns                     shift
 ================================ ========================== ==============
 
