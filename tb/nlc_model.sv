@@ -754,7 +754,8 @@ package nlc_model_pkg;
       if ((phase == SW_SETTLE || switch_countdown > 0) && !switched_once)
         care[7] = 0;
 
-      if (phase == SW_SWITCHING || phase == SW_SETTLE || switch_countdown > 0)
+      // the active set is the last one every band switched to
+      if (phase == SW_SETTLE || switch_countdown > 0)
         care[10:8] = 0;
       else if (switched_once)
         value[10:8] = 3'(active_set);

@@ -1228,6 +1228,32 @@ package nlc_stimulus_pkg;
         void'(coef_read($urandom_range(127, 0)));
       end
       wait_config();
+
+      // The stream is held through a reset in traffic and a set is armed before it runs again,
+      // so the first outputs after reset already carry corrections. Decisions or switch bits
+      // left from before the reset then show.
+      for (int i = 0; i < 8; i++) begin
+        wait_switch();
+        hold_high = 0;
+        cycles($urandom_range(80, 30));
+        hold_high = 1;
+        cycles($urandom_range(3, 1));
+        reset_block($urandom_range(4, 2));
+        cycles($urandom_range(30, 0));
+        switch_to($urandom_range(3, 0), 0, 0, 1);
+        if (i % 2 == 0) begin
+          force_marker(model.edge_count + 2);
+          cycles(2);
+          hold_high = 0;
+        end else begin
+          hold_high = 0;
+          cycles(60);
+          force_marker(model.edge_count + 2);
+        end
+        markers_blocked = 0;
+        wait_switch();
+        cycles(40);
+      end
       cycles(200);
       expect_count("slots in the first cycle after reset", first_cycle_slots, 10);
       expect_count("requests in the first cycle after reset", first_cycle_requests, 10);
