@@ -38,8 +38,8 @@ package nlc_model_pkg;
   localparam int CHANGE_LEAD = 3;
   localparam int RESPONSE_WAIT = 8;
 
-  // The interface leaves these transitions untimed, so status bits are not judged inside
-  // their windows. A request whose outcome would fall inside one counts as a bench error.
+  // the interface leaves these transitions untimed, so status bits are not judged inside their
+  // windows, and a request whose outcome would fall inside one counts as a bench error
   localparam int PRELOAD_FLOOR = 4;
   localparam int SETTLE_FIRST = 2;
   localparam int SETTLE_LAST = 30;

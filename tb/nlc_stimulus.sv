@@ -125,7 +125,7 @@ package nlc_stimulus_pkg;
       foreach (slot_data[i]) slot_data[i] = '0;
     endfunction
 
-    // rising edge: the model steps on what the port register samples
+    // the model steps on what the port register samples at each rising edge
     function void rising(sample_t sampled);
       edge_open = model.port.rst_n && !model.port.hold && model.reset_seen;
       if (sampled.rst_n && !last_rst_n) begin
@@ -147,7 +147,7 @@ package nlc_stimulus_pkg;
       end
     endfunction
 
-    // falling edge: judge the outputs of the last rising edge, then drive the next one
+    // outputs of the last rising edge are judged at the falling edge, before the next inputs are driven
     function sample_t falling(logic out_valid, logic [127:0] out_sym, logic cfg_valid, logic cfg_first,
                               logic cfg_last, logic [15:0] cfg_data);
       int at = model.edge_count + 1;
@@ -559,7 +559,7 @@ package nlc_stimulus_pkg;
       end
     endfunction
 
-    // end of a run: owed responses leave, the stream empties, and the verdict is the last line
+    // owed responses leave and the stream empties before the verdict, which is the last line
     task finish_test();
       int waited = 0;
       while ((model.edge_count < queued_until || model.queue.size() > 0) && waited < 5000) begin
@@ -703,8 +703,8 @@ package nlc_stimulus_pkg;
       finish_test();
     endtask
 
-    // A marker at an exact distance from a skew write's last word, with held cycles around it.
-    // With the random hold off, the distance can also set the parity of the marker's aligned time.
+    // a marker at an exact distance from a skew write's last word, with held cycles around it, and
+    // with the random hold off a distance that gives the marker's aligned time the parity asked for
     task change_at(int band, int skew, int distance, int hold_before = 0, int hold_after = 0,
                    int aligned_parity = -1);
       int written;
@@ -818,7 +818,7 @@ package nlc_stimulus_pkg;
         wait_switch();
       end
 
-      // a change that skips the switch marker: band 0 from 32 to 0, band 2 from 32 to 3
+      // band 0 from 32 to 0 and band 2 from 32 to 3 skip the switch marker
       begin
         int written;
         int armed;
@@ -838,7 +838,7 @@ package nlc_stimulus_pkg;
         wait_switch();
       end
 
-      // a change that repeats the switch marker: band 1 from 5 to 32, band 3 from 0 to 29
+      // band 1 from 5 to 32 and band 3 from 0 to 29 repeat the switch marker
       begin
         int written;
         program_set(1, COEF_FULL);
@@ -1042,7 +1042,7 @@ package nlc_stimulus_pkg;
       end
       wait_config();
 
-      // back to back at full rate: one-word requests, then two-word requests
+      // one-word and then two-word requests back to back at full rate
       for (int i = 0; i < 200; i++) begin
         packet.delete();
         packet.push_back({4'($urandom_range(15, 0)), 12'($urandom)});
@@ -1229,9 +1229,8 @@ package nlc_stimulus_pkg;
       end
       wait_config();
 
-      // The stream is held through a reset in traffic and a set is armed before it runs again,
-      // so the first outputs after reset already carry corrections. Decisions or switch bits
-      // left from before the reset then show.
+      // the stream is held through a reset in traffic and a set is armed before it runs again, so
+      // the first outputs after reset carry corrections and anything left from before the reset shows
       for (int i = 0; i < 8; i++) begin
         wait_switch();
         hold_high = 0;
