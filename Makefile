@@ -100,7 +100,7 @@ $(EQUIV)/proved: $(EQUIV)/inputs.sha
 equiv: $(EQUIV)/proved
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 ci: equiv early-synth
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
