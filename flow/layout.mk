@@ -1,9 +1,10 @@
 LAYOUT := $(BUILD)/layout
 LAYOUT_THREADS := $(shell threads=$(THREADS); echo $$((threads < 8 ? threads : 8)))
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT) \
-	NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC)
+	NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) \
+	SHIFT_SDC_FILE=$(SDC_SHIFT)
 
-.PHONY: floorplan place check-floorplan early-place placement-picture
+.PHONY: floorplan place check-floorplan early-place placement-picture layout-picture cts grt route final gds
 
 # floorplan, pins and power grid
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
@@ -33,6 +34,91 @@ $(LAYOUT)/3_place.def $(LAYOUT)/3_place.v: $(LAYOUT)/3_place.odb ;
 
 place: $(LAYOUT)/3_place.odb
 
+# clock tree, with setup and hold repaired in both modes
+CTS_INPUTS := $(LAYOUT)/3_place.odb flow/cts.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(LAYOUT)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(call digest,$(CTS_INPUTS),$(LAYOUT_VERSION)))
+
+$(LAYOUT)/4_cts.odb: $(LAYOUT)/cts.sha
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/cts.tcl > $(LAYOUT)/4_cts.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/4_cts.log; exit 1; }; \
+	echo "cts: $$(( $$(date +%s) - start )) s" >> $(LAYOUT)/4_cts.log
+	@grep '^cts:' $(LAYOUT)/4_cts.log
+
+$(LAYOUT)/4_cts.def $(LAYOUT)/4_cts.v: $(LAYOUT)/4_cts.odb ;
+
+cts: $(LAYOUT)/4_cts.odb
+
+# global route on M2 to M7, with repair on its wires
+GRT_INPUTS := $(LAYOUT)/4_cts.odb flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(LAYOUT)/grt.sha: $(GRT_INPUTS) FORCE
+	$(call stamp,$(call digest,$(GRT_INPUTS),$(LAYOUT_VERSION)))
+
+$(LAYOUT)/5_1_grt.odb: $(LAYOUT)/grt.sha
+	@start=$$(date +%s); \
+	ROUTE_STAGE=global $(LAYOUT_ENV) $(LAYOUT_RUN) flow/route.tcl > $(LAYOUT)/5_1_grt.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/5_1_grt.log; exit 1; }; \
+	echo "grt: $$(( $$(date +%s) - start )) s" >> $(LAYOUT)/5_1_grt.log
+	@grep '^grt:\|^Total  ' $(LAYOUT)/5_1_grt.log
+
+$(LAYOUT)/5_1_grt.def $(LAYOUT)/5_1_grt.v: $(LAYOUT)/5_1_grt.odb ;
+
+grt: $(LAYOUT)/5_1_grt.odb
+
+# detailed route, with repair on extracted wires
+ROUTE_INPUTS := $(LAYOUT)/5_1_grt.odb flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(LAYOUT)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(call digest,$(ROUTE_INPUTS),$(LAYOUT_VERSION)))
+
+$(LAYOUT)/5_2_route.odb: $(LAYOUT)/route.sha
+	@start=$$(date +%s); \
+	ROUTE_STAGE=detailed $(LAYOUT_ENV) $(LAYOUT_RUN) flow/route.tcl > $(LAYOUT)/5_2_route.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/5_2_route.log; exit 1; }; \
+	echo "route: $$(( $$(date +%s) - start )) s" >> $(LAYOUT)/5_2_route.log
+	@grep '^route:' $(LAYOUT)/5_2_route.log
+
+$(LAYOUT)/5_2_route.def $(LAYOUT)/5_2_route.v: $(LAYOUT)/5_2_route.odb ;
+
+route: $(LAYOUT)/5_2_route.odb
+
+# fill, final database and timing on extracted wires
+FINAL_INPUTS := $(LAYOUT)/5_2_route.odb flow/finish.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(LAYOUT)/final.sha: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(call digest,$(FINAL_INPUTS),$(LAYOUT_VERSION)))
+
+$(LAYOUT)/6_final.odb: $(LAYOUT)/final.sha
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/finish.tcl > $(LAYOUT)/6_final.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/6_final.log; exit 1; }; \
+	echo "final: $$(( $$(date +%s) - start )) s" >> $(LAYOUT)/6_final.log
+	@grep '^final:' $(LAYOUT)/6_final.log
+
+$(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb ;
+
+final: $(LAYOUT)/6_final.odb
+
+# GDS
+# The SRAMs have no layout in the platform and stay as empty cells.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_64x64.lef \
+	$(PLATFORM)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--allow-empty 'fake(regfile|ram7)_.*' --out $@ > $(LAYOUT)/6_final_gds.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/6_final_gds.log; exit 1; }
+	@grep '^gds:' $(LAYOUT)/6_final_gds.log
+
+gds: $(LAYOUT)/6_final.gds
+
 # floorplan and scan targets of the placed design
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
@@ -49,6 +135,13 @@ placement-picture: $(LAYOUT)/3_place.def
 		openroad -gui -no_init flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 \
 		|| { tail -20 $(LAYOUT)/picture.log; exit 1; }
 	pngquant --force --output doc/placement.png 16 $(LAYOUT)/placement.png
+
+# routed picture, also on request
+layout-picture: $(LAYOUT)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/$(LAYOUT)/layout.png PICTURE_DEF=$(CURDIR)/$< $(LAYOUT_ENV) \
+		openroad -gui -no_init flow/picture.tcl > $(LAYOUT)/layout-picture.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/layout-picture.log; exit 1; }
+	pngquant --force --output doc/layout.png 16 $(LAYOUT)/layout.png
 
 # the stitched netlist is the last one that CI proves
 EQUIV_NETLIST := $(LAYOUT)/3_place.v

@@ -1,0 +1,196 @@
+set_thread_count $::env(NUM_CORES)
+set results $::env(RESULTS_DIR)
+source [file dirname [info script]]/timing.tcl
+read_db $results/3_place.odb
+set_layout_rules
+read_constraints
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# output ports
+# The last flop of each scan chain drives its scan_out port together with
+# its functional loads. Such ports get a buffer of their own beside the pin.
+set db [ord::get_db]
+set core_left [[$block getCoreArea] xMin]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    set loads [llength [lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else { continue }
+    }]]
+    if {!$loads} {
+        continue
+    }
+    set name [$bterm getName]
+    regsub -all {[][]} $name _ base
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] port_buffer_$base]
+    set port_net [odb::dbNet_create $block port_net_$base]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [center [[lindex [$bterm getBPins] 0] getBBox]] x y
+    $buffer setLocation [expr {$core_left + int(0.5 * $unit)}] $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: $name buffered apart from its $loads other loads"
+}
+global_connect
+detailed_placement
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a tree of their own, clocked apart
+# from the registers. They are hung on the register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+                if {[[$iterm getNet] getName] ne "clk"} {
+                    error "cts: [$inst getName] is clocked from [[$iterm getNet] getName], not clk"
+                }
+                dict lappend sram_pins $inst $iterm
+                $iterm disconnect
+            }
+        }
+    }
+}
+
+# clock tree
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew 25 -max_slew 50
+set ::clock_tree_built 1
+
+# free tree
+# Buffers that the clock reaches from its port through buffers and inverters
+# alone, none behind a clock gate, with the number of inversions ahead of
+# each.
+proc free_tree {port} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list [[$block findBTerm $port] getNet] 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net inversions]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                dict set found $inst $inversions
+                lappend nets [[$inst findITerm Y] getNet] $inversions
+            } elseif {[string match INV* $master]} {
+                dict set found $inst $inversions
+                lappend nets [[$inst findITerm Y] getNet] [expr {$inversions + 1}]
+            }
+        }
+    }
+    return $found
+}
+
+# SRAM clocks
+# Each SRAM gets a buffer of its own beside the nearest free leaf that drives
+# registers, fed one level above that leaf, so that its pins are clocked
+# about as early as the registers once the buffer's own delay is counted.
+set tree [free_tree clk]
+set leaves {}
+dict for {inst inversions} $tree {
+    if {$inversions % 2 || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+set index 0
+dict for {sram pins} $sram_pins {
+    lassign [center [[lindex $pins 0] getBBox]] pin_x pin_y
+    set nearest ""
+    set distance 1e18
+    foreach leaf $leaves {
+        lassign [center [$leaf getBBox]] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) < $distance} {
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            set nearest $leaf
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+            if {[dict exists $tree $parent] && [string match BUF* [[$parent getMaster] getName]]} {
+                set feed [[$parent findITerm A] getNet]
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    lassign [center [$nearest getBBox]] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s hung on %s beside %s, %.1f um from its clock pins" \
+        [$sram getName] [$feed getName] [$nearest getName] [expr {$distance / $unit}]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# tree evened out again
+# The SRAM buffers load their feed nets, which slowed one branch of port
+# registers by 40 ps before this step.
+estimate_parasitics -placement
+repair_clock_tree
+foreach inst [$block getInsts] {
+    if {[string match sram_clkbuf_* [$inst getName]]} {
+        $inst setDoNotTouch true
+    }
+}
+
+# port budgets from the built tree
+estimate_parasitics -placement
+read_constraints
+report_slacks tree
+report_clock_offsets tree
+
+# setup and hold at both corners in both modes
+# A hold margin of 15 ps took 6,800 buffers, mostly on scan paths, against
+# 3,700 at 5 ps, and sign-off read 5 ps of hold at the fast corner from
+# the latter.
+repair_timing -setup_margin 10 -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_cts
+report_design_area
+report_slacks cts
+report_clock_offsets cts
+foreach scene $scenes {
+    report_clock_skew -scenes $scene
+}
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $results/4_cts_setup.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $results/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/4_cts_electrical.rpt
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+write_verilog $results/4_cts.v

@@ -1,0 +1,87 @@
+set_thread_count $::env(NUM_CORES)
+set results $::env(RESULTS_DIR)
+set platform $::env(PLATFORM_DIR)
+source [file dirname [info script]]/timing.tcl
+read_db $results/5_2_route.odb
+set_layout_rules
+set ::clock_tree_built 1
+read_constraints
+
+# fill
+# Plain fillers of both thresholds only: decap cells carry M1 inside and
+# would be placed under finished wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# every row filled
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set row_area 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+puts [format "final: rows %.1f um2, cells and fill %.1f um2, %.3f%% left empty" \
+    [expr {$row_area / $unit / $unit}] [expr {$cell_area / $unit / $unit}] \
+    [expr {100 * (1 - $cell_area / $row_area)}]]
+
+# router and wiring checks on the filled layout
+detailed_route -check_only -output_drc $results/6_final_drc.rpt
+puts "final: [count_violations $results/6_final_drc.rpt] router violations, [check_wiring] wiring faults, \
+    [check_antennas -report_file $results/6_final_antenna.rpt] antenna violations"
+
+# supply feed points
+# The chip grid's M8 pairs cross the block's M7 straps every 10.8 um, VSS
+# below VDD at the spacing of the M7 pairs, the first pair 5.4 um above the
+# die's lower edge. Each crossing feeds the M7 strap of its own net.
+set sources [open $results/6_final_sources.toml w]
+foreach {name shift} {VSS 0.0 VDD 0.768} {
+    set points {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+            for {set y [expr {5.4 + $shift}]} {$y * $unit < [$box yMax]} {set y [expr {$y + 10.8}]} {
+                if {$y * $unit > [$box yMin]} {
+                    lappend points [list $x $y]
+                }
+            }
+        }
+    }
+    set points [lsort -real -index 0 [lsort -real -index 1 $points]]
+    set entries [lmap point $points {format {["M7", %.3f, %.3f]} {*}$point}]
+    puts $sources "sources.$name = \[[join $entries {, }]\]"
+    puts "final: [llength $points] feed points on $name"
+}
+close $sources
+
+# results, before extraction
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_design_area
+report_slacks final
+report_clock_offsets final
+foreach scene $scenes {
+    report_clock_skew -scenes $scene
+}
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $results/6_final_setup.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $results/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/6_final_electrical.rpt
