@@ -1,16 +1,23 @@
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
+MACROS := $(call design_key,macros)
+MACRO_MODELS := $(foreach macro,$(MACROS),models/$(macro).sv)
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # the latest layout database
 SLVT_DATABASE ?= $(LAYOUT)/3_place.odb
 SLVT_LIMIT_PCT := 35
 
-CHECK_TARGETS := check-slvt
+CHECK_TARGETS := check-reset-x check-reset-x-synthesis check-slvt
 
 .PHONY: checks $(CHECK_TARGETS)
 
 # Each check is one command, so that checks can run every one of them and
 # report each verdict before it fails.
+RESET_CHECK = SIMULATOR='$(SIMULATOR)' scripts/check_reset_x.sh rtl $(CHECKS)/reset-x-rtl \
+	$(KIT_CELL_MODELS) $(RTL) $(MACRO_MODELS)
+RESET_SYNTHESIS_CHECK = SIMULATOR='$(SIMULATOR)' scripts/check_reset_x.sh synthesis $(CHECKS)/reset-x-synthesis \
+	$(KIT_CELL_MODELS) $(SYNTH_NETLIST) $(MACRO_MODELS)
 SLVT_CHECK = LAYOUT_DATABASE=$(SLVT_DATABASE) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	$(LAYOUT_RUN) scripts/check_slvt.tcl > $(CHECKS)/slvt.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) slvt share:' $(CHECKS)/slvt.log \
@@ -23,11 +30,19 @@ $(CHECK_TARGETS) checks: | $(CHECKS)
 $(CHECKS):
 	mkdir -p $@
 
+check-reset-x: $(RTL) $(MACRO_MODELS)
+	@$(RESET_CHECK)
+
+check-reset-x-synthesis: $(SYNTH_NETLIST) $(MACRO_MODELS)
+	@$(RESET_SYNTHESIS_CHECK)
+
 check-slvt: $(SLVT_DATABASE)
 	@$(SLVT_CHECK)
 
-checks: $(SLVT_DATABASE)
+checks: $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) $(SLVT_DATABASE)
 	@failed=0; \
+	( $(RESET_CHECK) ) || failed=$$((failed + 1)); \
+	( $(RESET_SYNTHESIS_CHECK) ) || failed=$$((failed + 1)); \
 	( $(SLVT_CHECK) ) || failed=$$((failed + 1)); \
-	echo "checks: $$failed of 1 failed"; \
+	echo "checks: $$failed of 3 failed"; \
 	[ $$failed -eq 0 ]
