@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# usage: SIMULATOR=... check_reset_x.sh NAME FOLDER KIT_MODELS SOURCE...
 set -u
+[ $# -ge 4 ] || { echo "usage: SIMULATOR=... check_reset_x.sh NAME FOLDER KIT_MODELS SOURCE..."; exit 2; }
 name=$1
 folder=$2
 kit_models=$3
