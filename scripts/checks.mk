@@ -1,19 +1,22 @@
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
+LIBERTY_LIST := $(SYNTH)/liberty.txt
 MACROS := $(call design_key,macros)
 MACRO_MODELS := $(foreach macro,$(MACROS),models/$(macro).sv)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# the latest layout database
+# the latest stitched netlist and layout database
+SCAN_NETLIST ?= $(LAYOUT)/3_place.v
 SLVT_DATABASE ?= $(LAYOUT)/3_place.odb
 SLVT_LIMIT_PCT := 35
 
-CHECK_TARGETS := check-reset-x check-reset-x-synthesis check-slvt
+CHECK_TARGETS := check-scan check-reset-x check-reset-x-synthesis check-slvt
 
 .PHONY: checks $(CHECK_TARGETS)
 
 # Each check is one command, so that checks can run every one of them and
 # report each verdict before it fails.
+SCAN_CHECK = scripts/check_scan.sh $(SCAN_NETLIST) $(LIBERTY_LIST) $(CHECKS)/scan $(CHECK_THREADS) $(MACRO_MODELS)
 RESET_CHECK = SIMULATOR='$(SIMULATOR)' scripts/check_reset_x.sh rtl $(CHECKS)/reset-x-rtl \
 	$(KIT_CELL_MODELS) $(RTL) $(MACRO_MODELS)
 RESET_SYNTHESIS_CHECK = SIMULATOR='$(SIMULATOR)' scripts/check_reset_x.sh synthesis $(CHECKS)/reset-x-synthesis \
@@ -30,6 +33,9 @@ $(CHECK_TARGETS) checks: | $(CHECKS)
 $(CHECKS):
 	mkdir -p $@
 
+check-scan: $(SCAN_NETLIST) $(LIBERTY_LIST)
+	@$(SCAN_CHECK)
+
 check-reset-x: $(RTL) $(MACRO_MODELS)
 	@$(RESET_CHECK)
 
@@ -39,10 +45,11 @@ check-reset-x-synthesis: $(SYNTH_NETLIST) $(MACRO_MODELS)
 check-slvt: $(SLVT_DATABASE)
 	@$(SLVT_CHECK)
 
-checks: $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) $(SLVT_DATABASE)
+checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) $(SLVT_DATABASE)
 	@failed=0; \
+	( $(SCAN_CHECK) ) || failed=$$((failed + 1)); \
 	( $(RESET_CHECK) ) || failed=$$((failed + 1)); \
 	( $(RESET_SYNTHESIS_CHECK) ) || failed=$$((failed + 1)); \
 	( $(SLVT_CHECK) ) || failed=$$((failed + 1)); \
-	echo "checks: $$failed of 3 failed"; \
+	echo "checks: $$failed of 4 failed"; \
 	[ $$failed -eq 0 ]
