@@ -7,9 +7,21 @@ if {[catch {
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
     read_lef $platform/lef/fakeregfile_64x64.lef
     read_lef $platform/lef/fakeram7_128x64.lef
-    read_def $::env(RESULTS_DIR)/3_place.def
 
-    foreach layer {M1 M2 M3 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7} {
+    # The routed picture shows the signal wires over the cells, without M1,
+    # the vias, the supply nets and the fill.
+    if {[info exists ::env(PICTURE_DEF)]} {
+        read_def $::env(PICTURE_DEF)
+        set hidden {M1 V1 V2 V3 V4 V5 V6 V7}
+        gui::set_display_controls "Instances/Physical/Fill cell" visible false
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+    } else {
+        read_def $::env(RESULTS_DIR)/3_place.def
+        set hidden {M1 M2 M3 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7}
+    }
+
+    foreach layer $hidden {
         gui::set_display_controls "Layers/$layer" visible false
     }
     gui::set_display_controls "Misc/Instances/Names" visible false
