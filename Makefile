@@ -82,6 +82,7 @@ early-synth: $(SYNTH_NETLIST)
 # of the flow, SIGNOFF_INPUTS for what sign-off reads, and add its own steps
 # to ci.
 -include flow/layout.mk
+-include flow/handoff.mk
 
 # equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
