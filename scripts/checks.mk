@@ -6,8 +6,8 @@ MACRO_MODELS := $(foreach macro,$(MACROS),models/$(macro).sv)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # the latest stitched netlist and layout database
-SCAN_NETLIST ?= $(LAYOUT)/3_place.v
-SLVT_DATABASE ?= $(LAYOUT)/3_place.odb
+SCAN_NETLIST ?= $(LAYOUT)/6_final.v
+SLVT_DATABASE ?= $(LAYOUT)/6_final.odb
 SLVT_LIMIT_PCT := 35
 
 CHECK_TARGETS := check-scan check-reset-x check-reset-x-synthesis check-slvt
