@@ -3,10 +3,10 @@ import re
 
 GROUP = re.compile(r'^\s*(cell|pin|bus|ff|latch|statetable)\s*\(([^)]*)\)\s*\{')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
-CELL_ATTRIBUTES = {'clock_gating_integrated_cell', 'is_macro_cell'}
+CELL_ATTRIBUTES = {'clock_gating_integrated_cell'}
 PIN_ATTRIBUTES = {'direction', 'function', 'state_function', 'clock_gate_clock_pin',
                   'clock_gate_enable_pin', 'clock_gate_test_pin', 'clock_gate_out_pin'}
-STATE_ATTRIBUTES = {'next_state', 'clocked_on', 'enable', 'data_in'}
+STATE_ATTRIBUTES = {'next_state'}
 
 
 class Cell:
