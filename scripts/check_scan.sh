@@ -49,8 +49,8 @@ python3 "$scripts/clock_gate_models.py" "$liberty_list" "$folder/clock_gates.sv"
     || fail "no clock gate models"
 
 # testbench
-# Verilator's C++ is built at -O0: the run is short and the build is what
-# takes the time.
+# Verilator's C++ is built at -O0, because the run takes a second and the
+# build takes most of the two minutes.
 started=$SECONDS
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module scan_shift_tb --x-initial unique --x-assign unique -fno-dfg \
