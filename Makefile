@@ -109,3 +109,4 @@ ci: equiv early-synth
 # sign-off from a clean checkout
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG)
+include scripts/checks.mk
