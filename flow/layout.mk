@@ -143,6 +143,9 @@ layout-picture: $(LAYOUT)/6_final.def
 		|| { tail -20 $(LAYOUT)/layout-picture.log; exit 1; }
 	pngquant --force --output doc/layout.png 16 $(LAYOUT)/layout.png
 
+# what sign-off reads
+SIGNOFF_INPUTS := $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds
+
 # the stitched netlist is the last one that CI proves
 EQUIV_NETLIST := $(LAYOUT)/3_place.v
 EQUIV_SCAN := yes

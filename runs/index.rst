@@ -1,0 +1,23 @@
+Layout runs
+===========
+
+Each run starts from the placement that ``make place`` builds and goes as
+far as the stage named. Slack is in ps at the slow corner for setup and the
+fast corner for hold, on the flow's own timing of the last stage reached
+(estimated wires up to global route, extracted wires after it). Area is
+the cell area with taps and without fill. Times are wall times on 8
+threads for the stages run.
+
+=====================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+run                                    stage       WNS    TNS  hold WNS   overflow  DRC  area (um2)  time
+=====================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+:doc:`layout-1-sram-clocks`            tree        n/a    n/a  n/a        n/a       n/a  n/a         10 s
+:doc:`layout-2-hold-margin`            cts         +50.7  0    +15.0      n/a       n/a  9,544       23 s
+:doc:`layout-3-first-gds`              GDS         +80.4  0    +5.6       0         0    9,376       1.5 min
+:doc:`layout-4-tree-load`              cts         +57.7  0    +5.2       n/a       n/a  not kept    25 s
+:doc:`layout-5-signed-layout`          GDS         +62.2  0    +5.9       0         0    9,320       1.4 min
+=====================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+
+Run 1 compared ways of hanging the SRAM clock pins before timing repair,
+so it has no slack of its own. Run 4 was stopped at the clock tree stage
+because port registers lay 43 ps from the mean clock arrival.
