@@ -107,6 +107,11 @@ ci: equiv early-synth
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # sign-off from a clean checkout
-signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG)
+# The own checks run even where the sign-off command fails, and either
+# failure fails the target.
+signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/nlc || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 include scripts/checks.mk
