@@ -181,7 +181,14 @@ estimate_parasitics -placement
 report_cts
 report_design_area
 report_slacks cts
-report_clock_offsets cts
+
+# Registers on port paths are held to 30 ps of the mean clock arrival, well
+# inside sign-off's bound of 5% of the period.
+set max_port_offset 30.0
+set offset [report_clock_offsets cts]
+if {$offset > $max_port_offset} {
+    error [format "cts: a port register lies %.1f ps from the mean clock arrival" $offset]
+}
 foreach scene $scenes {
     report_clock_skew -scenes $scene
 }

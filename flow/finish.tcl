@@ -37,8 +37,10 @@ puts [format "final: rows %.1f um2, cells and fill %.1f um2, %.3f%% left empty" 
 
 # router and wiring checks on the filled layout
 detailed_route -check_only -output_drc $results/6_final_drc.rpt
-puts "final: [count_violations $results/6_final_drc.rpt] router violations, [check_wiring] wiring faults, \
-    [check_antennas -report_file $results/6_final_antenna.rpt] antenna violations"
+set violations [count_violations $results/6_final_drc.rpt]
+set faults [check_wiring]
+set antennas [check_antennas -report_file $results/6_final_antenna.rpt]
+puts "final: $violations router violations, $faults wiring faults, $antennas antenna violations"
 
 # supply feed points
 # The chip grid's M8 pairs cross the block's M7 straps every 10.8 um, VSS

@@ -69,7 +69,11 @@ def main():
         print("gds: more than one top cell")
         errors += 1
 
-    result.write(args.out)
+    # no time stamps, so that the same DEF gives the same file
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    result.write(args.out, save)
     placed = sum(1 for _ in result.cell(args.top).each_inst())
     print(f"gds: {args.out}, {result.cells()} cells, {placed} instances in {args.top}, "
           f"left as boxes without layout: {', '.join(sorted(empty)) or 'none'}")

@@ -66,9 +66,11 @@ proc clock_arrival {pin scene} {
     return [expr {($early + $late) / 2}]
 }
 
+# clock offsets
 # Registers on port paths must stay near the mean clock arrival, and so must
 # the SRAM clock pins, whose inputs need hold. The widest offsets of each
-# kind are printed for every functional scene.
+# kind are printed for every functional scene, and the widest port register
+# offset is returned.
 proc report_clock_offsets {stage} {
     set block [ord::get_db_block]
     set macro_pins {}
@@ -93,6 +95,7 @@ proc report_clock_offsets {stage} {
             lappend clock_pins $pin
         }
     }
+    set widest 0.0
     foreach scene {func_slow func_fast} {
         set mean [mean_clock_arrival clk $scene]
         set port_offset 0.0
@@ -107,7 +110,9 @@ proc report_clock_offsets {stage} {
         }]
         puts [format "%s: %-10s mean clock arrival %.1f ps, %d port registers within %+.1f ps, SRAM clock pins %s" \
             $stage $scene $mean [llength $clock_pins] $port_offset [join $sram_offsets " "]]
+        set widest [expr {max($widest, abs($port_offset))}]
     }
+    return $widest
 }
 
 # markers in a report of the router's checker
