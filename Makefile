@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
 override THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
@@ -18,7 +19,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/groups/%/inputs.sha
-.PHONY: all synth groups early-synth equiv ci signoff FORCE
+.PHONY: all synth groups early-synth equiv ci signoff feed-points FORCE
 
 all: synth
 
@@ -107,9 +108,15 @@ ci: equiv early-synth
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # sign-off from a clean checkout
+# The feed points in the sign-off configuration are a copy of what the
+# finishing stage writes, so a layout that moves the straps stops here.
+feed-points: $(LAYOUT)/6_final.odb
+	grep '^sources\.' $(LAYOUT)/6_final_sources.toml | diff - <(grep '^sources\.' $(SIGNOFF_CONFIG)) > /dev/null \
+		|| { echo "feed points in $(SIGNOFF_CONFIG) differ from $(LAYOUT)/6_final_sources.toml"; exit 1; }
+
 # The own checks run even where the sign-off command fails, and either
 # failure fails the target.
-signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) handoff
+signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) handoff feed-points
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/nlc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
