@@ -102,7 +102,7 @@ $(EQUIV)/proved: $(EQUIV)/inputs.sha
 equiv: $(EQUIV)/proved
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci: equiv early-synth
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci

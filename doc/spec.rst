@@ -369,14 +369,16 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle with the long edge west, sized from 46% starting
-utilization. All pins are on the west edge on M4, inputs on the north half
-and outputs on the south half, in the bit order of the symbol spine. The four
-deskew SRAMs stand in one column about 10 um in from the west edge, band 0 at
-the north end, each mirrored so that its pin edge faces east. The slicers and
-windows sit east of the column, the engine slices are stacked north to south
-in band order across the middle, and each correction unit lies beside the
-engine slice of its band, where most of its partial sums come from. The coefficient SRAM is at the east edge at mid height
-with its pins facing west. Macros get 2 um halos.
+utilization of the cells at their scan-flop size and the macros (7,406 um2
+and 1,297 um2), which gives 98.82 x 197.64 um. All pins are on the west edge
+on M4, inputs on the north half and outputs on the south half, in the bit
+order of the symbol spine. The four deskew SRAMs stand in one column about 10
+um in from the west edge, band 0 at the north end, each mirrored so that its
+pin edge faces east. The slicers and windows sit east of the column, the
+engine slices are stacked north to south in band order across the middle, and
+each correction unit lies beside the engine slice of its band, where most of
+its partial sums come from. The coefficient SRAM is at the east edge at mid
+height with its pins facing west. Macros get 2 um halos.
 
 Power
 -----
@@ -386,3 +388,11 @@ straps carry power up, and the M7 straps are the block's supply pins. M8 and
 M9 belong to the chip grid and stay empty. Static drop is at most 3% per
 rail, with 4 mW added per SRAM macro, and the straps over the deskew column
 are denser than elsewhere.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ead038a`` with ``GROUPS`` = 3. The outline
+is frozen with it: a die of 98.82 x 197.64 um and a core of 96.66 x
+195.48 um, which gave 46.1% starting utilization. Later RTL changes need a
+reason from a report, a review or a failing test.
