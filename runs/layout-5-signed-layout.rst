@@ -51,8 +51,9 @@ of a multiplier, as in synthesis. The worst hold ends at a scan input::
 Sign-off
 --------
 
-Every run used a scratch configuration that adds the lines of
-``build/layout/SIGNOFF_TOML_NEEDED.txt`` to the committed one. The groups
+Every run used the committed configuration with the final DEF, the GDS
+and the feed points added in a scratch copy, the same lines that the
+configuration now holds. The groups
 ran first, one at a time, and then the whole sign-off (about 11 minutes).
 
 ==========================  =======  ======  ===========================================
@@ -74,8 +75,8 @@ The whole run ended::
    SIGNOFF FAIL nlc (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The GDS written without time stamps passed drc and lvs again on its own.
-The record is written by a run of the committed configuration with
-``--record``, so it waits for the lines above to be added.
+The record row comes from a run of the committed configuration with
+``--record``, which has not been made.
 
 The routed netlist, with the fill and tap cells taken out, was proved
 equal to the RTL with the scan enable held low, by the proof of the flow
