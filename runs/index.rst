@@ -11,6 +11,7 @@ threads for the stages run.
 =====================================  ==========  =====  ===  =========  ========  ===  ==========  ========
 run                                    stage       WNS    TNS  hold WNS   overflow  DRC  area (um2)  time
 =====================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+:doc:`placement-1`                     place       +56.9  0    n/a        0         n/a  n/a         11 s
 :doc:`layout-1-sram-clocks`            tree        n/a    n/a  n/a        n/a       n/a  n/a         10 s
 :doc:`layout-2-hold-margin`            cts         +50.7  0    +15.0      n/a       n/a  9,544       23 s
 :doc:`layout-3-first-gds`              GDS         +80.4  0    +5.6       0         0    9,376       1.5 min
