@@ -10,8 +10,7 @@ each symbol. It is built in ASAP7 as one flat block for 1.0 GHz at the slow
 corner (SS, 0.63 V, 100 C). The chip carries 32 instances.
 
 The ports, the configuration packets and the registers are given in the
-interface description (``interface.rst``). This document gives the function,
-the numeric rules, the pipeline, the floorplan and the clocking.
+interface description.
 
 Terms
 -----

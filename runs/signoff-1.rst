@@ -73,3 +73,16 @@ sample of the die's windows, and about 19,700 markers of rules that stock
 blocks also break are counted apart and not judged. The SRAMs have typical
 timing views and no layout, so they are black boxes in DRC and LVS and their
 timing is an estimate. No ECO and no frozen comparison applies yet.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone of commit ``60a21a2``, with
+an empty build folder. It rebuilt synthesis, the layout to GDS and the
+hand-off views in 12.5 minutes of wall time together with the sign-off, and
+gave the same figures: ``SIGNOFF PASS nlc: 29 passed`` (the record check
+now compared against ``runs/signoff.csv`` and passed), and ``checks: 0 of
+4 failed``. The ``rtl`` check noted that 1,337 of its 28,323 compare points,
+all in the first multiplier stage, rest on 20,000 random cycles rather than
+a proof, while ``equiv`` proved the final netlist against the synthesized
+one in full.
