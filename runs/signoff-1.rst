@@ -82,7 +82,8 @@ an empty build folder. It rebuilt synthesis, the layout to GDS and the
 hand-off views in 12.5 minutes of wall time together with the sign-off, and
 gave the same figures: ``SIGNOFF PASS nlc: 29 passed`` (the record check
 now compared against ``runs/signoff.csv`` and passed), and ``checks: 0 of
-4 failed``. The ``rtl`` check noted that 1,337 of its 28,323 compare points,
-all in the first multiplier stage, rest on 20,000 random cycles rather than
-a proof, while ``equiv`` proved the final netlist against the synthesized
-one in full.
+4 failed``. The ``rtl`` check noted that 1,337 of its 28,323 compare points
+(the first it names are product bits of the first multiplier stage) rest on
+20,000 random cycles rather than a proof. ``equiv`` proved the final netlist
+against the synthesized one with ``scan_en`` at 0, and the CI proves the
+placed netlist against the RTL in the same mode.
