@@ -344,7 +344,18 @@ Sizing
 ``GROUPS`` is set by the cell count of the first synthesis at 1, 2 and 3,
 taking the value nearest 50,000 cells. Each step of ``GROUPS`` adds eight
 complex multipliers, one per output, with their group sums, crossbar
-registers and coefficients. The counts are recorded in the runs.
+registers and coefficients.
+
+======= ============ ==========
+GROUPS   cells        registers
+======= ============ ==========
+1        29,625       6,151
+2        37,751       7,831
+3        43,846       9,175
+======= ============ ==========
+
+``GROUPS`` is 3. Scan, the clock tree, hold repair and port buffers bring
+the routed block to 49,660 cells, taps and fill aside.
 
 Clocking
 --------
