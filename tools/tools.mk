@@ -4,7 +4,10 @@ SYNTHESIS_SCRIPT := tools/synth.tcl
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # layout: $(LAYOUT_RUN) SCRIPT.tcl
+# The layout scripts source LAYOUT_PROCS, which holds the calls that are the
+# layout tool's own.
 LAYOUT_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_PROCS := tools/layout.tcl
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
 # simulation: $(SIMULATOR) -f FILES.f --top TB --seed N

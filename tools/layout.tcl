@@ -1,0 +1,34 @@
+# commands of the layout tool that OpenROAD lacks, behind the names that the
+# layout scripts call
+
+# clock tree, bounded in skew and in slew at the register pins
+proc build_clock_tree {max_skew max_slew} {
+    clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+}
+
+# standing tree evened out after a change of its loads
+proc balance_clock_tree {} {
+    repair_clock_tree
+}
+
+# setup and hold repair on extracted wires, with the routes redone
+proc repair_extracted_timing {rules setup_margin hold_margin} {
+    set_extraction_rules_file $rules
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
+
+# parasitics for timing reports
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# design rule check of the routed wires, written to report
+proc check_routed_rules {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+# opens, dead ends and loops of the signal wiring; returns their count
+proc count_wiring_faults {} {
+    check_wiring
+}
