@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 
 # clock tree
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 25 -max_slew 50
+build_clock_tree 25 50
 set ::clock_tree_built 1
 
 # free tree
@@ -155,7 +155,7 @@ detailed_placement
 # The SRAM buffers load their feed nets, which slowed one branch of port
 # registers by 40 ps before this step.
 estimate_parasitics -placement
-repair_clock_tree
+balance_clock_tree
 foreach inst [$block getInsts] {
     if {[string match sram_clkbuf_* [$inst getName]]} {
         $inst setDoNotTouch true

@@ -36,9 +36,9 @@ puts [format "final: rows %.1f um2, cells and fill %.1f um2, %.3f%% left empty" 
     [expr {100 * (1 - $cell_area / $row_area)}]]
 
 # router and wiring checks on the filled layout
-detailed_route -check_only -output_drc $results/6_final_drc.rpt
+check_routed_rules $results/6_final_drc.rpt
 set violations [count_violations $results/6_final_drc.rpt]
-set faults [check_wiring]
+set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $results/6_final_antenna.rpt]
 puts "final: $violations router violations, $faults wiring faults, $antennas antenna violations"
 
@@ -75,7 +75,7 @@ write_def $results/6_final.def
 write_verilog $results/6_final.v
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_design_area
 report_slacks final
 report_clock_offsets final

@@ -2,7 +2,7 @@ LAYOUT := $(BUILD)/layout
 LAYOUT_THREADS := $(shell threads=$(THREADS); echo $$((threads < 8 ? threads : 8)))
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT) \
 	NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) \
-	SHIFT_SDC_FILE=$(SDC_SHIFT)
+	SHIFT_SDC_FILE=$(SDC_SHIFT) LAYOUT_PROCS=$(LAYOUT_PROCS)
 
 .PHONY: floorplan place check-floorplan early-place placement-picture layout-picture cts grt route final gds
 
@@ -35,7 +35,7 @@ $(LAYOUT)/3_place.def $(LAYOUT)/3_place.v: $(LAYOUT)/3_place.odb ;
 place: $(LAYOUT)/3_place.odb
 
 # clock tree, with setup and hold repaired in both modes
-CTS_INPUTS := $(LAYOUT)/3_place.odb flow/cts.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CTS_INPUTS := $(LAYOUT)/3_place.odb flow/cts.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,$(call digest,$(CTS_INPUTS),$(LAYOUT_VERSION)))
@@ -52,7 +52,7 @@ $(LAYOUT)/4_cts.def $(LAYOUT)/4_cts.v: $(LAYOUT)/4_cts.odb ;
 cts: $(LAYOUT)/4_cts.odb
 
 # global route on M2 to M7, with repair on its wires
-GRT_INPUTS := $(LAYOUT)/4_cts.odb flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+GRT_INPUTS := $(LAYOUT)/4_cts.odb flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/grt.sha: $(GRT_INPUTS) FORCE
 	$(call stamp,$(call digest,$(GRT_INPUTS),$(LAYOUT_VERSION)))
@@ -69,7 +69,7 @@ $(LAYOUT)/5_1_grt.def $(LAYOUT)/5_1_grt.v: $(LAYOUT)/5_1_grt.odb ;
 grt: $(LAYOUT)/5_1_grt.odb
 
 # detailed route, with repair on extracted wires
-ROUTE_INPUTS := $(LAYOUT)/5_1_grt.odb flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ROUTE_INPUTS := $(LAYOUT)/5_1_grt.odb flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(call digest,$(ROUTE_INPUTS),$(LAYOUT_VERSION)))
@@ -86,7 +86,7 @@ $(LAYOUT)/5_2_route.def $(LAYOUT)/5_2_route.v: $(LAYOUT)/5_2_route.odb ;
 route: $(LAYOUT)/5_2_route.odb
 
 # fill, final database and timing on extracted wires
-FINAL_INPUTS := $(LAYOUT)/5_2_route.odb flow/finish.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+FINAL_INPUTS := $(LAYOUT)/5_2_route.odb flow/finish.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(call digest,$(FINAL_INPUTS),$(LAYOUT_VERSION)))

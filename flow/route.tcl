@@ -62,18 +62,16 @@ if {$stage eq "global"} {
         -output_drc $results/5_2_route_drc.rpt -verbose 1
 
     # repair on extracted wires
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    repair_routed_timing -setup_margin 5 -hold_margin 5 \
-        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    repair_extracted_timing $platform/rcx_patterns.rules 5 5
 
     # checks of the final wires
-    detailed_route -check_only -output_drc $results/5_2_route_drc.rpt
-    puts "route: [count_violations $results/5_2_route_drc.rpt] router violations, [check_wiring] wiring faults"
+    check_routed_rules $results/5_2_route_drc.rpt
+    puts "route: [count_violations $results/5_2_route_drc.rpt] router violations, [count_wiring_faults] wiring faults"
 
     # results, before the extraction for reports, which drops the router's patches
     write_db $results/5_2_route.odb
     write_def $results/5_2_route.def
     write_verilog $results/5_2_route.v
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_for_timing $platform/rcx_patterns.rules
     report_stage route 5_2_route
 }

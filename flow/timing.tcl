@@ -1,3 +1,5 @@
+source $::env(LAYOUT_PROCS)
+
 # libraries of the slow and fast corners
 # The slow cells are read first, so that pins, functions and units come from
 # them. The SRAMs have one typical view, which serves both corners.
