@@ -17,6 +17,7 @@ run                                    stage       WNS    TNS  hold WNS   overfl
 :doc:`layout-3-first-gds`              GDS         +80.4  0    +5.6       0         0    9,376       1.5 min
 :doc:`layout-4-tree-load`              cts         +57.7  0    +5.2       n/a       n/a  not kept    25 s
 :doc:`layout-5-signed-layout`          GDS         +62.2  0    +5.9       0         0    9,320       1.4 min
+:doc:`layout-6-tool-procs`             GDS         +62.2  0    +5.9       0         0    9,320       1.2 min
 =====================================  ==========  =====  ===  =========  ========  ===  ==========  ========
 
 Run 1 compared ways of hanging the SRAM clock pins before timing repair,
