@@ -81,3 +81,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 23
+
+# outline frozen with the RTL: 98.82 x 197.64 um from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 19530
+max = 19531
