@@ -365,6 +365,13 @@ at 1.0 ns and mode ``shift`` at 10 ns. Setup uncertainty is 30 ps and hold
 uncertainty 10 ps. Derates are 5% on cells and nets and 10% on the SRAMs,
 which have typical views only.
 
+Hold slack at sign-off must be at least +10 ps at the fast corner in both
+modes, on top of the hold uncertainty. At the chip the block is timed flat
+with the other instances, with one set of RC rules for both corners and the
+SRAMs' typical views, and flat timing reads hold inside a block 4 to 6 ps
+worse than the block timed alone. The layout repairs hold to 15 ps, because
+the flow's extraction has read up to 1 ps more hold slack than sign-off's.
+
 Clock gates are ASAP7 ``ICGx*`` cells behind a wrapper, one for each register
 group of a stage in a band slice, with the test enable on ``scan_en``. The
 SRAM clock pins are not gated. The deskew SRAMs' ``wen_in`` and ``ren_in``
@@ -373,7 +380,11 @@ hung on the register tree after it is built.
 
 Every flop is a scan flop (ASAP7 ``SDFH*``, which has no reset, so all resets
 are synchronous). Eight chains of equal length are stitched by placement
-after global placement.
+after global placement, and stitched again once the clock tree is built.
+The second stitch takes the tree's leaves in the order of a walk down the
+tree and the flops of each leaf nearest first, so that consecutive flops
+share a leaf and the shift path sees almost no clock skew. A chain changes
+leaf about once in 18 flops.
 
 Floorplan
 ---------

@@ -206,3 +206,169 @@ proc report_scan_enable {enable_port} {
     }
     puts "scan: $enable_port reaches $loads pins through $buffers buffers, at most $fanout on a net"
 }
+
+# Chains stitched by location link flops on different clock-tree leaves,
+# whose clock paths part high in the tree, so on-chip variation leaves the
+# shift path short of hold. Once the tree is built, the chains are taken
+# apart and stitched again leaf by leaf, the leaves in the order of a walk
+# down the tree, so that a chain leaves a leaf mostly for a sibling. The
+# walk is cut into equal chains.
+proc restitch_scan_chains {clock_port in_port out_port chain_count} {
+    set block [ord::get_db_block]
+
+    # old chains, with the buffers that served them alone
+    set flops {}
+    set old_nets {}
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop [[$inst getMaster] getName]]} {
+            lappend flops $inst
+            set iterm [$inst findITerm SI]
+            lappend old_nets [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set bterm [$block findBTerm "${out_port}\[$chain\]"]
+        lappend old_nets [$bterm getNet]
+        $bterm disconnect
+    }
+    set removed 0
+    foreach net [lsort -unique $old_nets] {
+        incr removed [remove_dead_drivers $net]
+    }
+
+    # walk of the tree
+    set position [bterm_center [$block findBTerm "${in_port}\[0\]"]]
+    set order {}
+    walk_clock_tree [[$block findBTerm $clock_port] getNet] position order
+    if {[llength $order] != [llength $flops]} {
+        error "scan: the walk of the tree reached [llength $order] of [llength $flops] scan flops"
+    }
+
+    # equal chains, matched to the ports from north to south
+    set flop_count [llength $order]
+    set segments {}
+    set ports {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $flop_count / $chain_count}]
+        set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+        set segment [lrange $order $first $last]
+        set y 0.0
+        foreach inst $segment {
+            set y [expr {$y + [lindex [inst_center $inst] 1]}]
+        }
+        lappend segments [list [expr {$y / [llength $segment]}] $segment]
+        lappend ports [list [lindex [bterm_center [$block findBTerm "${in_port}\[$chain\]"]] 1] $chain]
+    }
+    foreach segment [lsort -real -decreasing -index 0 $segments] port [lsort -real -decreasing -index 0 $ports] {
+        set chain [lindex $port 1]
+        set net [[$block findBTerm "${in_port}\[$chain\]"] getNet]
+        set leaf_changes 0
+        set leaf ""
+        foreach inst [lindex $segment 1] {
+            [$inst findITerm SI] connect $net
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$leaf ne "" && $clock_net ne $leaf} {
+                incr leaf_changes
+            }
+            set leaf $clock_net
+            set output [$inst findITerm QN]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_[$inst getName]"]
+                $output connect $net
+            }
+        }
+        [$block findBTerm "${out_port}\[$chain\]"] connect $net
+        puts [format "scan: chain %d restitched with %d flops and %d changes of leaf" \
+            $chain [llength [lindex $segment 1]] $leaf_changes]
+    }
+    puts "scan: $removed buffers of the old chains removed"
+}
+
+# A net left without loads loses its buffer, and so on back to a register
+# or a port. Returns the number of buffers removed.
+proc remove_dead_drivers {net} {
+    set removed 0
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return $removed
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $removed
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
+# Scan flops of each leaf are taken nearest first from the last one taken,
+# and the branches below a net in the same way, nearest first.
+proc walk_clock_tree {net position_name order_name} {
+    upvar 1 $position_name position $order_name order
+    set flops {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_scan_flop $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend flops $inst
+        } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend branches [list $inst [$output getNet]]
+                }
+            }
+        }
+    }
+    while {[llength $flops]} {
+        set index [nearest $flops $position]
+        set inst [lindex $flops $index]
+        set flops [lreplace $flops $index $index]
+        lappend order $inst
+        set position [inst_center $inst]
+    }
+    while {[llength $branches]} {
+        set index [nearest [lmap branch $branches {lindex $branch 0}] $position]
+        set branch [lindex $branches $index]
+        set branches [lreplace $branches $index $index]
+        walk_clock_tree [lindex $branch 1] position order
+    }
+}
+
+proc nearest {insts position} {
+    lassign $position x y
+    set best 0
+    set distance Inf
+    set index 0
+    foreach inst $insts {
+        lassign [inst_center $inst] inst_x inst_y
+        set here [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$here < $distance} {
+            set distance $here
+            set best $index
+        }
+        incr index
+    }
+    return $best
+}
+
+proc inst_center {inst} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+}

@@ -14,6 +14,15 @@ sdc = ["constraints/nlc_func.sdc"]
 name = "shift"
 sdc = ["constraints/nlc_shift.sdc"]
 
+# hold target of the specification, for a block timed flat at the chip
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
 # scan ports carry no function in func; they take the largest functional
 # budget so that no path through them goes untimed
 [[timing.port]]
