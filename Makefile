@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/groups/%/inputs.sha
-.PHONY: all synth groups early-synth equiv ci signoff feed-points FORCE
+.PHONY: all synth groups early-synth equiv equiv-final ci signoff feed-points FORCE
 
 all: synth
 
@@ -101,6 +101,27 @@ $(EQUIV)/proved: $(EQUIV)/inputs.sha
 
 equiv: $(EQUIV)/proved
 
+# equivalence of the final routed netlist with the RTL
+# Fill and tap cells carry no logic and are taken out of the netlist first.
+EQUIV_FINAL := $(BUILD)/equiv-final
+FINAL_LOGIC_NETLIST := $(EQUIV_FINAL)/$(TOP)_logic.v
+EQUIV_FINAL_INPUTS := design.json $(RTL) $(FINAL_LOGIC_NETLIST) $(SYNTH_NETLIST) $(EQUIVALENCE_JOB) tools/tools.mk
+
+$(FINAL_LOGIC_NETLIST): $(LAYOUT)/6_final.v
+	mkdir -p $(@D)
+	grep -v -E '^\s*(FILLER|TAPCELL)\w*_ASAP7_75t_\w+ \S+ \(\);$$' $< > $@
+	! grep -q -E '^\s*(FILLER|TAPCELL)' $@
+
+$(EQUIV_FINAL)/inputs.sha: $(EQUIV_FINAL_INPUTS) FORCE
+	$(call stamp,$(call digest,$(EQUIV_FINAL_INPUTS),$(TOP) $(RTL) $(EQUIVALENCE_VERSION)))
+
+$(EQUIV_FINAL)/proved: $(EQUIV_FINAL)/inputs.sha
+	$(check_rtl)
+	$(call EQUIVALENCE,$(FINAL_LOGIC_NETLIST),$(SYNTH)/stages,$(SYNTH)/liberty.txt,$(EQUIV_FINAL)/run,yes)
+	cp $< $@
+
+equiv-final: $(EQUIV_FINAL)/proved
+
 # continuous integration
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -114,11 +135,12 @@ feed-points: $(LAYOUT)/6_final.odb
 	grep '^sources\.' $(LAYOUT)/6_final_sources.toml | diff - <(grep '^sources\.' $(SIGNOFF_CONFIG)) > /dev/null \
 		|| { echo "feed points in $(SIGNOFF_CONFIG) differ from $(LAYOUT)/6_final_sources.toml"; exit 1; }
 
-# The own checks run even where the sign-off command fails, and either
-# failure fails the target.
+# The own checks and the proof of the final netlist run even where the
+# sign-off command fails, and any failure fails the target.
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) handoff feed-points
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/nlc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	exit $$status
 include scripts/checks.mk

@@ -119,9 +119,9 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/gds.py
 
 gds: $(LAYOUT)/6_final.gds
 
-# floorplan and scan targets of the placed design
+# floorplan and scan check of the placed design
 check-floorplan: $(LAYOUT)/3_place.odb
-	$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
+	CHECK_DATABASE=$< $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 early-place: $(LAYOUT)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.def --out $(BUILD)/signoff/early-place

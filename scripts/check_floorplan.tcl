@@ -16,7 +16,7 @@ proc microns {value} {
     return [expr {double($value) / $::unit}]
 }
 
-read_db $results/3_place.odb
+read_db $::env(CHECK_DATABASE)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -281,8 +281,10 @@ foreach net [$block getNets] {
 result [expr {$high_shapes == 0}] grid_layers "$high_shapes supply shapes above $top_layer"
 
 # scan chains
-# Each chain is followed from its scan input through buffers to one scan
-# input pin of a flop, and on from that flop's output, to its scan output.
+# Each chain is followed from its scan input through buffers and inverters
+# to one scan input pin of a flop, and on from that flop's output, to its
+# scan output. Timing repair can turn a buffer on a chain into a pair of
+# inverters, and functional outputs reached on the way are passed by.
 proc buffered_loads {net} {
     set loads {}
     set ports {}
@@ -290,7 +292,7 @@ proc buffered_loads {net} {
     while {[llength $nets]} {
         set nets [lassign $nets net]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
                 lappend ports [$bterm getName]
             }
         }
@@ -299,7 +301,7 @@ proc buffered_loads {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]

@@ -9,8 +9,9 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_NETLIST ?= $(LAYOUT)/6_final.v
 SLVT_DATABASE ?= $(LAYOUT)/6_final.odb
 SLVT_LIMIT_PCT := 35
+FLOORPLAN_DATABASE ?= $(LAYOUT)/6_final.odb
 
-CHECK_TARGETS := check-scan check-reset-x check-reset-x-synthesis check-slvt
+CHECK_TARGETS := check-scan check-reset-x check-reset-x-synthesis check-slvt check-floorplan-final
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -26,6 +27,11 @@ SLVT_CHECK = LAYOUT_DATABASE=$(SLVT_DATABASE) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	grep -E '^(PASS|FAIL) slvt share:' $(CHECKS)/slvt.log \
 	|| echo "FAIL slvt share: no verdict (exit $$status), see $(CHECKS)/slvt.log"; \
 	[ $$status -eq 0 ] && grep -q '^PASS slvt share:' $(CHECKS)/slvt.log
+FLOORPLAN_CHECK = CHECK_DATABASE=$(FLOORPLAN_DATABASE) $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	> $(CHECKS)/floorplan.log 2>&1; status=$$?; grep '^FAIL ' $(CHECKS)/floorplan.log; \
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CHECKS)/floorplan.log | sed 's/^/floorplan and scan of the final layout: /' \
+	|| echo "FAIL floorplan and scan of the final layout: no verdict (exit $$status), see $(CHECKS)/floorplan.log"; \
+	[ $$status -eq 0 ] && grep -q -E '^[0-9]+ passed, 0 failed$$' $(CHECKS)/floorplan.log
 
 $(CHECK_TARGETS) checks: private override THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS) checks: | $(CHECKS)
@@ -45,11 +51,15 @@ check-reset-x-synthesis: $(SYNTH_NETLIST) $(MACRO_MODELS)
 check-slvt: $(SLVT_DATABASE)
 	@$(SLVT_CHECK)
 
-checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) $(SLVT_DATABASE)
+check-floorplan-final: $(FLOORPLAN_DATABASE)
+	@$(FLOORPLAN_CHECK)
+
+checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) $(SLVT_DATABASE) $(FLOORPLAN_DATABASE)
 	@failed=0; \
 	( $(SCAN_CHECK) ) || failed=$$((failed + 1)); \
 	( $(RESET_CHECK) ) || failed=$$((failed + 1)); \
 	( $(RESET_SYNTHESIS_CHECK) ) || failed=$$((failed + 1)); \
 	( $(SLVT_CHECK) ) || failed=$$((failed + 1)); \
-	echo "checks: $$failed of 4 failed"; \
+	( $(FLOORPLAN_CHECK) ) || failed=$$((failed + 1)); \
+	echo "checks: $$failed of 5 failed"; \
 	[ $$failed -eq 0 ]
