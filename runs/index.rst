@@ -18,6 +18,7 @@ run                                    stage       WNS    TNS  hold WNS   overfl
 :doc:`layout-4-tree-load`              cts         +57.7  0    +5.2       n/a       n/a  not kept    25 s
 :doc:`layout-5-signed-layout`          GDS         +62.2  0    +5.9       0         0    9,320       1.4 min
 :doc:`layout-6-tool-procs`             GDS         +62.2  0    +5.9       0         0    9,320       1.2 min
+:doc:`layout-7-leaf-chains`            GDS         +69.3  0    +15.0      0         0    9,434       1.6 min
 =====================================  ==========  =====  ===  =========  ========  ===  ==========  ========
 
 Run 1 compared ways of hanging the SRAM clock pins before timing repair,

@@ -1,15 +1,15 @@
 name,figure,value
 nlc,bench_latency_cycles,22
 nlc,bench_symbols_per_cycle,4
-nlc,cell_area_um2,7923.46
+nlc,cell_area_um2,8037.43
 nlc,core_area_um2,18895.1
 nlc,die_area_um2,19530.8
 nlc,excepted_endpoints,0
 nlc,exceptions,2
-nlc,hold_slack_ns,0.005612
+nlc,hold_slack_ns,0.014331
 nlc,period_ns,1
-nlc,power_mw,78.233
-nlc,setup_slack_ns,0.069011
+nlc,power_mw,78.645
+nlc,setup_slack_ns,0.076844
 nlc,synth_cells,43841
 nlc,timed_endpoints,38436
-nlc,wire_length_um,254189
+nlc,wire_length_um,260393
