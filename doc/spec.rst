@@ -395,11 +395,46 @@ and 1,297 um2), which gives 98.82 x 197.64 um. All pins are on the west edge
 on M4, inputs on the north half and outputs on the south half, in the bit
 order of the symbol spine. The four deskew SRAMs stand in one column about 10
 um in from the west edge, band 0 at the north end, each mirrored so that its
-pin edge faces east. The slicers and windows sit east of the column, the
-engine slices are stacked north to south in band order across the middle, and
-each correction unit lies beside the engine slice of its band, where most of
-its partial sums come from. The coefficient SRAM is at the east edge at mid
-height with its pins facing west. Macros get 2 um halos.
+pin edge faces east. The coefficient SRAM is at the east edge at mid height
+with its pins facing west. Macros get 2 um halos.
+
+Placement
+~~~~~~~~~
+
+Only the macros, the pins and the blockages are fixed. The placer arranges
+the units by their connections, as the picture shows.
+
+.. figure:: placement-units.png
+   :width: 480
+
+   Placement of commit ``6bd2bf2`` by unit, drawn by ``make
+   placement-units-picture``. Registers and clock gates carry their unit in
+   their names, and every other cell is given the unit of the registers that
+   it feeds.
+
+The slicers sit just east of the deskew column. Each window is part of the
+engine slice of its source band and is placed with it. The engine slices lie
+in the east half in band order from north to south, slices 0 and 1 north of
+mid height and slices 2 and 3 south of it. The configuration logic takes the
+middle, between the configuration ports near the midpoint of the west edge
+and the coefficient SRAM. The shadow bank is split by output and placed with
+the correction units, so only the SRAM read data run from the middle to the
+bands. The crossbar link between slices 1 and 2 is the one neighbor link that
+spans the middle. It is registered at both ends, so the span adds wire and
+no logic to its paths.
+
+Each correction unit adjoins its engine slice on the west or south side,
+toward the deskew column and the output pins, because besides the partial
+sums it takes the stream B symbols from the deskew unit and drives the output
+port register. Correction 0 is at the north end and correction 3 along the
+south edge.
+
+Most read word registers of the deskew units of bands 1 and 2 are placed
+west of the column, together with their saved halves of stream B and their
+marker stores, beside the input and output port registers. The read data of
+those SRAMs therefore run back west over the macros on M6, the one
+horizontal layer that the macros leave free, and this is the tightest area
+of the global route.
 
 Power
 -----
