@@ -19,8 +19,11 @@ run                                    stage       WNS    TNS  hold WNS   overfl
 :doc:`layout-5-signed-layout`          GDS         +62.2  0    +5.9       0         0    9,320       1.4 min
 :doc:`layout-6-tool-procs`             GDS         +62.2  0    +5.9       0         0    9,320       1.2 min
 :doc:`layout-7-leaf-chains`            GDS         +69.3  0    +15.0      0         0    9,434       1.6 min
+:doc:`floorplan-units`                 grt         +58.9  0    +7.0       0         n/a  9,320       1.4 min
 =====================================  ==========  =====  ===  =========  ========  ===  ==========  ========
 
 Run 1 compared ways of hanging the SRAM clock pins before timing repair,
 so it has no slack of its own. Run 4 was stopped at the clock tree stage
-because port registers lay 43 ps from the mean clock arrival.
+because port registers lay 43 ps from the mean clock arrival. The
+floorplan-units run rebuilt the layout of run 5 up to global route on 3
+threads.
