@@ -161,3 +161,7 @@ Not checked
 * The picture's unit of an unnamed cell is the majority unit of the
   registers that it feeds, and a cell that feeds several units is drawn in
   one of them.
+* The nets on M6 by kind, the hold buffers and cell density west of the
+  column, the placement of the read word and shadow registers and the link
+  slacks came from short queries of the DEFs, the guides and the placed
+  database that are not kept in the project.
