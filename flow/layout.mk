@@ -151,3 +151,4 @@ EQUIV_NETLIST := $(LAYOUT)/3_place.v
 EQUIV_SCAN := yes
 
 ci: check-floorplan early-place
+include flow/pictures.mk
