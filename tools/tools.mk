@@ -42,5 +42,10 @@ sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' \
 	-e '$(if $(filter yes,$(5)),s|@CONSTANTS@|constants: {scan_en: 0}|,/@CONSTANTS@/d)' \
 	$(EQUIVALENCE_JOB) > $(4)/job.yaml
 cd "$$(realpath $(4))" && eqcheck --config job.yaml > verdict.log 2>&1; \
-	status=$$?; grep 'Verdict:' verdict.log || tail -20 verdict.log; exit $$status
+	status=$$?; grep 'Verdict:' verdict.log || tail -20 verdict.log; \
+	case $$status in \
+	0) echo "PASS equivalence: $(1) proved equal to the RTL" ;; \
+	1) echo "FAIL equivalence: $(1) differs from the RTL, see $(4)/verdict.log" ;; \
+	*) echo "FAIL equivalence: no verdict on $(1) (exit $$status), see $(4)/verdict.log" ;; \
+	esac; exit $$status
 endef
