@@ -61,3 +61,15 @@ name = "scan_chains_crossed"
 build = "python3 tests/cases/scan_chains_crossed.py build/layout/6_final.v build/faults/6_final.v && mv build/faults/6_final.v build/layout/6_final.v"
 command = "make -o build/layout/6_final.odb check-scan THREADS=4"
 says = "FAIL scan shift: chain 2 ends at scan_out[5]"
+
+[[fault]]
+name = "sideband_unreset_rtl"
+patch = "tests/cases/sideband_unreset.patch"
+command = "make check-reset-x THREADS=4"
+says = "FAIL reset x rtl: 42 unknown control outputs over 65 edges, first out_valid"
+
+[[fault]]
+name = "sideband_unreset_synthesis"
+patch = "tests/cases/sideband_unreset.patch"
+command = "make check-reset-x-synthesis THREADS=4"
+says = "FAIL reset x synthesis: 42 unknown control outputs over 65 edges, first out_valid"
