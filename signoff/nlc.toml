@@ -73,3 +73,15 @@ name = "sideband_unreset_synthesis"
 patch = "tests/cases/sideband_unreset.patch"
 command = "make check-reset-x-synthesis THREADS=4"
 says = "FAIL reset x synthesis: 42 unknown control outputs over 65 edges, first out_valid"
+
+[[fault]]
+name = "slvt_over_limit"
+build = "make -f tests/cases/faults.mk build/faults/slvt_over_limit.odb && mv build/faults/slvt_over_limit.odb build/layout/6_final.odb"
+command = "make -o build/layout/6_final.odb check-slvt THREADS=4"
+says = "FAIL slvt share: 36.00%"
+
+[[fault]]
+name = "pin_wrong_half"
+build = "make -f tests/cases/faults.mk build/faults/pin_wrong_half.odb && mv build/faults/pin_wrong_half.odb build/layout/6_final.odb"
+command = "make -o build/layout/6_final.odb check-floorplan-final THREADS=4"
+says = "out_valid at 116.220 um is on the wrong side of the midline"
