@@ -85,3 +85,15 @@ name = "pin_wrong_half"
 build = "make -f tests/cases/faults.mk build/faults/pin_wrong_half.odb && mv build/faults/pin_wrong_half.odb build/layout/6_final.odb"
 command = "make -o build/layout/6_final.odb check-floorplan-final THREADS=4"
 says = "out_valid at 116.220 um is on the wrong side of the midline"
+
+[[fault]]
+name = "straps_moved"
+build = "python3 tests/cases/straps_moved.py build/layout/6_final_sources.toml build/faults/6_final_sources.toml && mv build/faults/6_final_sources.toml build/layout/6_final_sources.toml"
+command = "make -s -o build/layout/6_final.odb feed-points THREADS=4"
+says = "feed points in signoff/nlc.toml differ from build/layout/6_final_sources.toml"
+
+[[fault]]
+name = "gate_changed"
+build = "python3 tests/cases/gate_changed.py build/layout/6_final.v build/faults/6_final.v && mv build/faults/6_final.v build/layout/6_final.v"
+command = "make -s -o build/layout/6_final.odb -o build/synth/nlc.v equiv-final THREADS=4"
+says = "FAIL equivalence: build/equiv-final/nlc_logic.v differs from the RTL"
