@@ -132,8 +132,11 @@ ci: equiv early-synth
 # The feed points in the sign-off configuration are a copy of what the
 # finishing stage writes, so a layout that moves the straps stops here.
 feed-points: $(LAYOUT)/6_final.odb
-	grep '^sources\.' $(LAYOUT)/6_final_sources.toml | diff - <(grep '^sources\.' $(SIGNOFF_CONFIG)) > /dev/null \
-		|| { echo "feed points in $(SIGNOFF_CONFIG) differ from $(LAYOUT)/6_final_sources.toml"; exit 1; }
+	@[ "$$(grep -c '^sources\.\(VDD\|VSS\) = \[\["M7", ' $(LAYOUT)/6_final_sources.toml)" = 2 ] \
+		|| { echo "FAIL feed points: $(LAYOUT)/6_final_sources.toml lacks a list for each of VDD and VSS"; exit 1; }
+	@grep '^sources\.' $(LAYOUT)/6_final_sources.toml | diff - <(grep '^sources\.' $(SIGNOFF_CONFIG)) > /dev/null \
+		|| { echo "FAIL feed points: $(SIGNOFF_CONFIG) differs from $(LAYOUT)/6_final_sources.toml"; exit 1; }
+	@echo "PASS feed points: $(SIGNOFF_CONFIG) holds the feed points of $(LAYOUT)/6_final_sources.toml"
 
 # The own checks and the proof of the final netlist run even where the
 # sign-off command fails, and any failure fails the target.

@@ -90,7 +90,7 @@ says = "out_valid at 116.220 um is on the wrong side of the midline"
 name = "straps_moved"
 build = "python3 tests/cases/straps_moved.py build/layout/6_final_sources.toml build/faults/6_final_sources.toml && mv build/faults/6_final_sources.toml build/layout/6_final_sources.toml"
 command = "make -s -o build/layout/6_final.odb feed-points THREADS=4"
-says = "feed points in signoff/nlc.toml differ from build/layout/6_final_sources.toml"
+says = "FAIL feed points: signoff/nlc.toml differs from build/layout/6_final_sources.toml"
 
 [[fault]]
 name = "gate_changed"
