@@ -58,8 +58,8 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the west pin and drives one balanced tree. The mean clock
-arrival at the registers is about 216 ps at SS and 126 ps at FF, and every
-register on a port path lies within 8 ps of it. The SRAM clock pins are hung
+arrival at the registers is about 217 ps at SS and 127 ps at FF, and every
+register on a port path lies within 9 ps of it. The SRAM clock pins are hung
 on the register tree, within 10 ps of the mean. Port budgets count from the
 mean arrival, so a top that times the block from its timing views sees the
 insertion delay in every arc.
@@ -69,7 +69,13 @@ cycles. Scan shift runs at 100 MHz on the same clock with ``scan_en`` high.
 The eight chains hold 1,146 or 1,147 flops each and run from ``scan_in[i]``
 to ``scan_out[i]``. The flops have inverting outputs, so a chain inverts
 where it passes an odd number of them. The chains have no lockup latches,
-since there is one clock.
+since there is one clock. They are stitched along the clock tree, so
+consecutive flops mostly share a leaf, and a top that reorders them must
+expect more hold buffers on the shift paths.
+
+Hold inside the block is signed off with at least +10 ps at FF in both modes
+(+14.3 ps in sign-off run 2), which leaves room for flat timing at the top
+with one set of RC rules and the SRAMs' typical views.
 
 Constraints for the top
 -----------------------
