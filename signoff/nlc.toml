@@ -97,3 +97,8 @@ name = "gate_changed"
 build = "python3 tests/cases/gate_changed.py build/layout/6_final.v build/faults/6_final.v && mv build/faults/6_final.v build/layout/6_final.v"
 command = "make -s -o build/layout/6_final.odb -o build/synth/nlc.v equiv-final THREADS=4"
 says = "FAIL equivalence: build/equiv-final/nlc_logic.v differs from the RTL"
+
+# planted bugs, one for each bench check that was added after the first sign-off
+[[fault]]
+patch = "tests/cases/full_queue_drop.patch"
+fails = "bench"

@@ -37,6 +37,12 @@ package nlc_model_pkg;
   localparam int DEPTH = 22;
   localparam int CHANGE_LEAD = 3;
   localparam int RESPONSE_WAIT = 8;
+  // coverage of the response queue of rtl/nlc_response_queue.sv, five descriptors deep: a reply
+  // enters it 3 edges after its request's last word, or 4 where another reply of the same edge or
+  // one such late reply of the edge before goes first, and it has left the queue when its header
+  // is seen, one edge after it popped
+  localparam int QUEUE_ENTRY = 3;
+  localparam int QUEUE_DEPTH = 5;
 
   // the interface leaves these transitions untimed, so status bits are not judged inside their
   // windows, and a request whose outcome would fall inside one counts as a bench error
@@ -65,6 +71,7 @@ package nlc_model_pkg;
     bit [63:0] coef_data;
     bit header_seen;
     bit late;
+    bit queued_late;
   endclass
 
   class nlc_model;
@@ -96,6 +103,8 @@ package nlc_model_pkg;
     int aborts;
     int strays;
     int deepest_backlog;
+    int full_queue;
+    int deepest_queue;
     int status_count[16];
 
     // last status word seen on a STATUS read
@@ -191,6 +200,8 @@ package nlc_model_pkg;
       aborts = 0;
       strays = 0;
       deepest_backlog = 0;
+      full_queue = 0;
+      deepest_queue = 0;
       foreach (status_count[i]) status_count[i] = 0;
       status_seen = 0;
       status_reads_seen = 0;
@@ -585,6 +596,12 @@ package nlc_model_pkg;
       r.header_seen = 0;
       r.late = 0;
       r.window_end = NEVER;
+      r.queued_late = 0;
+      if (queue.size() > 0) begin
+        nlc_response previous = queue[queue.size() - 1];
+        r.queued_late = previous.request_edge == edge_count
+                        || previous.queued_late && previous.request_edge == edge_count - 1;
+      end
       queue.push_back(r);
       if (queue.size() > deepest_backlog)
         deepest_backlog = queue.size();
@@ -840,6 +857,14 @@ package nlc_model_pkg;
       end
       r = queue[0];
       if (word_index == 0) begin
+        int waiting = 0;
+        foreach (queue[i])
+          if (queue[i].request_edge + QUEUE_ENTRY + int'(queue[i].queued_late) <= edge_count - 1)
+            waiting++;
+        if (waiting > deepest_queue)
+          deepest_queue = waiting;
+        if (waiting >= QUEUE_DEPTH)
+          full_queue++;
         r.header_seen = 1;
         if (edge_count > response_deadline(r) && !r.late)
           fail($sformatf("header of the request ending at edge %0d left at edge %0d", r.request_edge, edge_count));

@@ -579,6 +579,8 @@ package nlc_stimulus_pkg;
       $display("ties %0d/%0d/%0d, clamps %0d/%0d, saturations %0d/%0d, skips %0d, repeats %0d, switches %0d, backlog %0d",
                model.ties_plus, model.ties_minus, model.ties_other, model.k_high, model.k_low,
                model.sum_high, model.sum_low, model.skips, model.repeats, model.switches, model.deepest_backlog);
+      $display("response queue: %0d descriptors at most, %0d responses left it full",
+               model.deepest_queue, model.full_queue);
       expect_count("outputs checked", model.outputs_checked, 100);
       finish_now();
     endtask
@@ -1080,6 +1082,28 @@ package nlc_stimulus_pkg;
         void'(reg_read($urandom_range(7, 0)));
         wait_config();
       end
+
+      // the response queue filled to its five descriptors and held full: a coefficient read keeps
+      // the serializer busy for five words while one-word requests follow at full rate, some of
+      // them open packets that the next first word cuts, so that two replies end on one edge, and
+      // a two-word or five-word request with a one-word reply drains the queue again
+      repeat (24) begin
+        void'(coef_read($urandom_range(127, 0)));
+        repeat ($urandom_range(14, 5)) begin
+          packet.delete();
+          packet.push_back({4'($urandom_range(15, 0)), 12'($urandom)});
+          void'(push_packet(packet, 1, !chance(10)));
+        end
+        case ($urandom_range(3, 0))
+          0: void'(reg_read($urandom_range(7, 0)));
+          1: void'(coef_write($urandom_range(127, 0), {$urandom, $urandom}));
+          2: void'(reg_write($urandom_range(255, 5), $urandom_range(65535, 0)));
+          default: ;
+        endcase
+      end
+      void'(reg_read($urandom_range(5, 0)));
+      wait_config();
+      expect_count("responses that left a full response queue", model.full_queue, 40);
 
       // words of one packet spread over idle cycles
       gap_pct = 40;
