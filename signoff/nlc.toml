@@ -102,3 +102,7 @@ says = "FAIL equivalence: build/equiv-final/nlc_logic.v differs from the RTL"
 [[fault]]
 patch = "tests/cases/full_queue_drop.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/preload_race_mixed.patch"
+fails = "bench"

@@ -53,6 +53,9 @@ package nlc_model_pkg;
   localparam int SWITCH_LAST = 30;
   localparam int SETTLE_EDGES = 4;
 
+  // words that a preload may have taken for one output, where coefficient writes raced it
+  localparam int CANDIDATES = 4;
+
   localparam int RING = 512;
   localparam int HISTORY = 1024;
   localparam int NEVER = 32'h7fffffff;
@@ -151,11 +154,26 @@ package nlc_model_pkg;
     bit switched_once;
     int active_set;
 
-    // coefficient banks, [band][polarization][group]
-    int active_re[BANDS][2][GROUPS];
-    int active_im[BANDS][2][GROUPS];
-    int shadow_re[BANDS][2][GROUPS];
-    int shadow_im[BANDS][2][GROUPS];
+    // coefficient banks, the word of each output [band][polarization]; where a coefficient write
+    // with new data raced the preload of its word, every word the preload may have taken stands,
+    // the word at the arm first, until the outputs tell them apart
+    bit [63:0] active_word[BANDS][2][CANDIDATES];
+    int active_count[BANDS][2];
+    bit [63:0] active_old[BANDS][2];
+    bit [63:0] shadow_word[BANDS][2][CANDIDATES];
+    int shadow_count[BANDS][2];
+
+    // words written during the preload of their set, and the word each output was seen to take
+    int races;
+    int race_old;
+    int race_new;
+
+    // group sums of the output being computed
+    int group_re[GROUPS];
+    int group_im[GROUPS];
+
+    // expected output parts of the last edge, [band][polarization][candidate]
+    bit [15:0] out_part[BANDS][2][CANDIDATES];
 
     // coefficient memory, kept through reset
     bit [63:0] memory[128];
@@ -200,6 +218,9 @@ package nlc_model_pkg;
       aborts = 0;
       strays = 0;
       deepest_backlog = 0;
+      races = 0;
+      race_old = 0;
+      race_new = 0;
       full_queue = 0;
       deepest_queue = 0;
       foreach (status_count[i]) status_count[i] = 0;
@@ -264,11 +285,12 @@ package nlc_model_pkg;
         switch_time[b] = NEVER;
         switch_applied[b] = 0;
       end
-      foreach (active_re[b, p, g]) begin
-        active_re[b][p][g] = 0;
-        active_im[b][p][g] = 0;
-        shadow_re[b][p][g] = 0;
-        shadow_im[b][p][g] = 0;
+      foreach (active_count[b, p]) begin
+        active_word[b][p][0] = '0;
+        active_count[b][p] = 1;
+        active_old[b][p] = '0;
+        shadow_word[b][p][0] = '0;
+        shadow_count[b][p] = 1;
       end
       phase = SW_IDLE;
       arm_reg = 0;
@@ -316,17 +338,11 @@ package nlc_model_pkg;
       return x < low ? low : x > high ? high : x;
     endfunction
 
-    // one output of one aligned time
-    function void correct(int band, int pol, int aligned, output int k_re, output int k_im);
-      int sum_re[GROUPS];
-      int sum_im[GROUPS];
-      longint e_re;
-      longint e_im;
-      longint r_re;
-      longint r_im;
+    // group sums of one output of one aligned time
+    function void group_sums(int band, int pol, int aligned);
       for (int g = 0; g < GROUPS; g++) begin
-        sum_re[g] = 0;
-        sum_im[g] = 0;
+        group_re[g] = 0;
+        group_im[g] = 0;
       end
 
       for (int k = 0; k < TERMS; k++) begin
@@ -366,18 +382,28 @@ package nlc_model_pkg;
         t_re = a_re * re[2] + a_im * im[2];
         t_im = a_im * re[2] - a_re * im[2];
         group = term_group(k);
-        sum_re[group] += t_re;
-        sum_im[group] += t_im;
+        group_re[group] += t_re;
+        group_im[group] += t_im;
       end
+    endfunction
 
-      e_re = 0;
-      e_im = 0;
+    // correction of the output whose group sums stand, with the coefficients of one word
+    function void correct(bit [63:0] word, bit note, output int k_re, output int k_im);
+      longint e_re = 0;
+      longint e_im = 0;
+      longint r_re;
+      longint r_im;
       for (int g = 0; g < GROUPS; g++) begin
-        e_re += longint'(active_re[band][pol][g]) * sum_re[g] - longint'(active_im[band][pol][g]) * sum_im[g];
-        e_im += longint'(active_re[band][pol][g]) * sum_im[g] + longint'(active_im[band][pol][g]) * sum_re[g];
+        bit [15:0] c = word[16 * (g % 4) +: 16];
+        longint c_re = longint'($signed(c[7:0]));
+        longint c_im = longint'($signed(c[15:8]));
+        e_re += c_re * group_re[g] - c_im * group_im[g];
+        e_im += c_re * group_im[g] + c_im * group_re[g];
       end
-      note_rounding(e_re);
-      note_rounding(e_im);
+      if (note) begin
+        note_rounding(e_re);
+        note_rounding(e_im);
+      end
       r_re = (e_re + 64) >>> ROUND_SHIFT;
       r_im = (e_im + 64) >>> ROUND_SHIFT;
       k_re = clamp(int'(r_re), -128, 127);
@@ -404,8 +430,10 @@ package nlc_model_pkg;
       out_time = aligned;
       for (int b = 0; b < BANDS; b++) begin
         if (switch_time[b] != NEVER && !switch_applied[b] && aligned >= switch_time[b]) begin
-          active_re[b] = shadow_re[b];
-          active_im[b] = shadow_im[b];
+          active_word[b] = shadow_word[b];
+          active_count[b] = shadow_count[b];
+          for (int p = 0; p < 2; p++)
+            active_old[b][p] = shadow_word[b][p][0];
           switch_applied[b] = 1;
         end
         if (!valid_slot(present(b, aligned)))
@@ -418,16 +446,19 @@ package nlc_model_pkg;
       for (int b = 0; b < BANDS; b++) begin
         int slot = present(b, aligned);
         for (int p = 0; p < 2; p++) begin
-          int k_re, k_im, y_re, y_im;
-          correct(b, p, aligned, k_re, k_im);
-          y_re = sample(slot, b, p, 0) + k_re;
-          y_im = sample(slot, b, p, 1) + k_im;
-          if (y_re > 127 || y_im > 127)
-            sum_high++;
-          if (y_re < -128 || y_im < -128)
-            sum_low++;
-          out_sym[32 * b + 16 * p +: 8] = 8'(clamp(y_re, -128, 127));
-          out_sym[32 * b + 16 * p + 8 +: 8] = 8'(clamp(y_im, -128, 127));
+          group_sums(b, p, aligned);
+          for (int c = 0; c < active_count[b][p]; c++) begin
+            int k_re, k_im, y_re, y_im;
+            correct(active_word[b][p][c], c == 0, k_re, k_im);
+            y_re = sample(slot, b, p, 0) + k_re;
+            y_im = sample(slot, b, p, 1) + k_im;
+            if (c == 0 && (y_re > 127 || y_im > 127))
+              sum_high++;
+            if (c == 0 && (y_re < -128 || y_im < -128))
+              sum_low++;
+            out_part[b][p][c] = {8'(clamp(y_im, -128, 127)), 8'(clamp(y_re, -128, 127))};
+          end
+          out_sym[32 * b + 16 * p +: 16] = out_part[b][p][0];
         end
       end
     endfunction
@@ -656,9 +687,9 @@ package nlc_model_pkg;
         end
         OP_COEF_WRITE: begin
           bit [63:0] data = {packet_words[4], packet_words[3], packet_words[2], packet_words[1]};
-          if (phase == SW_PRELOAD && word / 16 == arm_reg && word % 2 == 0
-              && (!memory_known[word] || memory[word] != data))
-            bench_fail($sformatf("coefficient word %0d changed during its preload", word));
+          // the preload of the word's set may take the old word or the new one
+          if (phase == SW_PRELOAD && word / 16 == arm_reg && word % 2 == 0)
+            race(word, data);
           r = respond(opcode, ST_OK, argument);
           r.coef_write = 1;
           r.coef_word = word;
@@ -717,6 +748,23 @@ package nlc_model_pkg;
       end
     endfunction
 
+    // a coefficient write with new data during the preload of its word's set
+    function void race(int word, bit [63:0] data);
+      int o = (word % 16) / 2;
+      int b = o / 2;
+      int p = o % 2;
+      for (int c = 0; c < shadow_count[b][p]; c++)
+        if (shadow_word[b][p][c] == data)
+          return;
+      if (shadow_count[b][p] == CANDIDATES) begin
+        bench_fail($sformatf("more than %0d words for coefficient word %0d during one preload", CANDIDATES, word));
+        return;
+      end
+      if (shadow_count[b][p] == 1)
+        races++;
+      shadow_word[b][p][shadow_count[b][p]++] = data;
+    endfunction
+
     // the preload takes the set as it stands at the arm
     function void arm(int set);
       arm_reg = set;
@@ -727,11 +775,8 @@ package nlc_model_pkg;
           int word = 16 * set + 2 * (2 * b + p);
           if (!memory_known[word])
             bench_fail($sformatf("arming set %0d with coefficient word %0d unwritten", set, word));
-          for (int g = 0; g < GROUPS; g++) begin
-            bit [15:0] c = memory[word][16 * (g % 4) +: 16];
-            shadow_re[b][p][g] = int'($signed(c[7:0]));
-            shadow_im[b][p][g] = int'($signed(c[15:8]));
-          end
+          shadow_word[b][p][0] = memory[word];
+          shadow_count[b][p] = 1;
         end
     endfunction
 
@@ -824,11 +869,41 @@ package nlc_model_pkg;
         return;
       end
       outputs_checked++;
-      if (sym !== out_sym)
-        for (int b = 0; b < BANDS; b++)
-          if (sym[32 * b +: 32] !== out_sym[32 * b +: 32])
-            fail($sformatf("band %0d of aligned time %0d (slot %0d): out_sym %h, expected %h",
-                           b, out_time, present(b, out_time), sym[32 * b +: 32], out_sym[32 * b +: 32]));
+      for (int b = 0; b < BANDS; b++) begin
+        bit open = active_count[b][0] > 1 || active_count[b][1] > 1;
+        if (!open && sym[32 * b +: 32] !== out_sym[32 * b +: 32])
+          fail($sformatf("band %0d of aligned time %0d (slot %0d): out_sym %h, expected %h",
+                         b, out_time, present(b, out_time), sym[32 * b +: 32], out_sym[32 * b +: 32]));
+        for (int p = 0; p < 2 && open; p++)
+          if (active_count[b][p] == 1 && sym[32 * b + 16 * p +: 16] !== out_part[b][p][0])
+            fail($sformatf("band %0d polarization %0d of aligned time %0d (slot %0d): out_sym %h, expected %h",
+                           b, p, out_time, present(b, out_time), sym[32 * b + 16 * p +: 16], out_part[b][p][0]));
+          else if (active_count[b][p] > 1)
+            narrow(b, p, sym[32 * b + 16 * p +: 16]);
+      end
+    endfunction
+
+    // an output whose coefficient word raced the preload takes one of its words, whole, for good
+    function void narrow(int b, int p, logic [15:0] part);
+      int kept = 0;
+      string words = "";
+      for (int c = 0; c < active_count[b][p]; c++) begin
+        words = {words, $sformatf(" %h", out_part[b][p][c])};
+        if (part === out_part[b][p][c])
+          active_word[b][p][kept++] = active_word[b][p][c];
+      end
+      if (kept == 0) begin
+        fail($sformatf("band %0d polarization %0d of aligned time %0d (slot %0d): out_sym %h, expected one of%s, from the old or a new coefficient word",
+                       b, p, out_time, present(b, out_time), part, words));
+        return;
+      end
+      active_count[b][p] = kept;
+      if (kept == 1) begin
+        if (active_word[b][p][0] == active_old[b][p])
+          race_old++;
+        else
+          race_new++;
+      end
     endfunction
 
     function void check_config(logic valid, logic first, logic last, logic [15:0] data);

@@ -480,8 +480,20 @@ package nlc_stimulus_pkg;
       endcase
     endfunction
 
+    // a coefficient write with new data to one of the preloaded words of a set just armed, a few
+    // cycles after the arm, so that the preload may take the old word or the new one
+    function void race_preload(int set);
+      int word = 16 * set + 2 * $urandom_range(7, 0);
+      bit [63:0] data;
+      do
+        data = coef_word(COEF_FULL);
+      while (data[16 * GROUPS - 1:0] == model.memory[word][16 * GROUPS - 1:0]);
+      push_idle($urandom_range(3, 0));
+      void'(coef_write(word, data));
+    endfunction
+
     // arm a set and let the next marker switch it in
-    task switch_to(int set, bit early = 0, int traffic = 0, bit keep_blocked = 0);
+    task switch_to(int set, bit early = 0, int traffic = 0, bit keep_blocked = 0, bit race = 0);
       int arm_edge;
       int polls = 0;
       bit [15:0] status;
@@ -489,6 +501,8 @@ package nlc_stimulus_pkg;
       markers_blocked = 1;
       protected_set = set;
       arm_edge = reg_write(REG_ARM, set);
+      if (race)
+        race_preload(set);
       if (early)
         force_marker(arm_edge + $urandom_range(PRELOAD_FLOOR, 1));
       repeat (traffic)
@@ -581,6 +595,9 @@ package nlc_stimulus_pkg;
                model.sum_high, model.sum_low, model.skips, model.repeats, model.switches, model.deepest_backlog);
       $display("response queue: %0d descriptors at most, %0d responses left it full",
                model.deepest_queue, model.full_queue);
+      if (model.races > 0)
+        $display("coefficient words written during their preload: %0d, the outputs took the old word of %0d, the new word of %0d",
+                 model.races, model.race_old, model.race_new);
       expect_count("outputs checked", model.outputs_checked, 100);
       finish_now();
     endtask
@@ -905,6 +922,7 @@ package nlc_stimulus_pkg;
         markers_blocked = 1;
         protected_set = set;
         armed = reg_write(REG_ARM, set);
+        race_preload(set);
         if (i % 2 == 0)
           force_marker(armed + $urandom_range(PRELOAD_FLOOR, 1));
         void'(reg_write(REG_ARM, order[(i + 1) % 8]));
@@ -943,6 +961,7 @@ package nlc_stimulus_pkg;
 
       expect_count("band switches", model.switches, 36);
       expect_count("busy responses", model.status_count[ST_BUSY], 20);
+      expect_count("coefficient words written during their preload", model.races, 8);
       finish_test();
     endtask
 
@@ -1153,7 +1172,7 @@ package nlc_stimulus_pkg;
         cycles($urandom_range(6, 0));
         if (i % 2 == 0)
           void'(coef_write(16 * set + 1, coef_word(COEF_FULL)));
-        switch_to(set, 0, 6);
+        switch_to(set, 0, 6, 0, 1);
         for (int b = 0; b < BANDS; b++)
           if (chance(40) && model.band_idle(b))
             void'(reg_write(b, $urandom_range(MAX_SKEW, 0)));
@@ -1177,6 +1196,7 @@ package nlc_stimulus_pkg;
         cycles(80);
       end
       expect_count("band switches", model.switches, 50);
+      expect_count("coefficient words written during their preload", model.races, 10);
       finish_test();
     endtask
 
