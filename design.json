@@ -58,7 +58,8 @@
       "+test=config +seed=6",
       "+test=hold_config +seed=7",
       "+test=reset +seed=8",
-      "+test=rounding +seed=9"
+      "+test=rounding +seed=9",
+      "+test=status +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -187,6 +187,41 @@ bits    field
 
 An ARM write is refused with ``busy`` while any of bits 4 to 6 is set.
 
+STATUS timing:
+
+A STATUS read returns the fields as they stand after the edge that samples its
+last word, its read edge, and an ARM or SKEW write is decided on the fields as
+they stand after the edge that samples its own last word. Each field changes
+once on each of its events. A read edge before the event's window sees the old
+value and one at or after the window's end sees the new value. Inside the
+window a read may see either, with the fields of one event all old or all new,
+and never old again once a read has seen them new. E(k) counts open edges from
+the edge that samples the slot named, as in the specification's pipeline, and
+A is the edge that samples an accepted ARM write's last word.
+
+========== ================================== ================================
+bits        event                              window of read edges
+========== ================================== ================================
+3:0         an accepted SKEW write sets the    none, every later read sees it
+            band's bit                         set
+3:0         stream B passes the change         E(20 + s) to before E(22 + s)
+            marker and the bit clears, s the   of the change marker
+            old skew
+4           an accepted ARM write sets it      none, every later read sees it
+                                               set
+4, 5        the preload ends: bit 4 clears     A + 9 to before A + 12, or to
+            and bit 5 sets                     before A + 13 if a coefficient
+                                               request's last word is sampled
+                                               from A + 1 to A + 8
+5, 6        the switch marker is taken: bit 5  the two edges after the edge
+            clears and bit 6 sets              that samples the marker
+6, 7, 10:8  the last band switches: bit 6      E18 to before E19 of the
+            clears, bit 7 sets and bits 10:8   aligned time at which the last
+            take the armed set                 band switches
+========== ================================== ================================
+
+Bits 10:8 read 0 until the first switch has completed.
+
 Coefficient memory
 ------------------
 

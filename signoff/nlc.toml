@@ -106,3 +106,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/preload_race_mixed.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_switch_late.patch"
+fails = "bench"

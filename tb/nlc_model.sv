@@ -44,14 +44,31 @@ package nlc_model_pkg;
   localparam int QUEUE_ENTRY = 3;
   localparam int QUEUE_DEPTH = 5;
 
-  // the interface leaves these transitions untimed, so status bits are not judged inside their
-  // windows, and a request whose outcome would fall inside one counts as a bench error
-  localparam int PRELOAD_FLOOR = 4;
-  localparam int SETTLE_FIRST = 2;
-  localparam int SETTLE_LAST = 30;
-  localparam int SWITCH_FIRST = 4;
-  localparam int SWITCH_LAST = 30;
-  localparam int SETTLE_EDGES = 4;
+  // STATUS windows of doc/interface.rst (STATUS timing): a read whose last word is sampled inside
+  // one may see a field old or new, and one outside it sees the settled value. A request whose
+  // outcome hangs on a field inside its window counts as a bench error.
+  // preload end: from A + 9 to before A + 12, A the edge of the ARM write's last word, one edge
+  // later for a coefficient request whose last word is sampled up to A + 8
+  localparam int PRELOAD_FIRST = 9;
+  localparam int PRELOAD_LAST = 12;
+  localparam int PRELOAD_ISSUE = 8;
+  // so a marker sampled up to A + 8 is not the switch marker
+  localparam int PRELOAD_FLOOR = PRELOAD_FIRST - 1;
+  // switch marker taken: the edges after the one that samples the marker, to before E0 + 3
+  localparam int TAKEN_LAST = 3;
+  // change done: from open edge E(20 + s) to before E(22 + s) of the change marker, s the old skew
+  localparam int SETTLE_FIRST = 20;
+  localparam int SETTLE_LAST = 22;
+  // switch completed: from open edge E18 to before E19 of the aligned time of the last band's switch
+  localparam int SWITCH_FIRST = 18;
+  localparam int SWITCH_LAST = 19;
+
+  // the windows: preload end, switch marker taken, switch completed, and each band's change
+  localparam int WIN_PRELOAD = 0;
+  localparam int WIN_TAKEN = 1;
+  localparam int WIN_SWITCHED = 2;
+  localparam int WIN_CHANGE = 3;
+  localparam int WINDOWS = WIN_CHANGE + 4;
 
   // words that a preload may have taken for one output, where coefficient writes raced it
   localparam int CANDIDATES = 4;
@@ -68,7 +85,6 @@ package nlc_model_pkg;
     bit [15:0] words[$];
     bit [15:0] care[$];
     bit status_read;
-    int window_end;
     bit coef_write;
     int coef_word;
     bit [63:0] coef_data;
@@ -131,7 +147,7 @@ package nlc_model_pkg;
     bit slot_frame[RING];
     int presented[BANDS][RING];
 
-    // skew per band
+    // skew per band; a change settles from edge settle_from and has settled at settle_until
     int skew_reg[BANDS];
     int live_skew[BANDS];
     pending_t pending[BANDS];
@@ -139,20 +155,28 @@ package nlc_model_pkg;
     int change_skew[BANDS];
     int change_time[BANDS];
     bit change_moved[BANDS];
-    int settle_countdown[BANDS];
+    int settle_from[BANDS];
+    int settle_until[BANDS];
+    int change_event[BANDS];
 
-    // coefficient switch
+    // coefficient switch: the preload ends by edge arm_edge + PRELOAD_LAST + preload_delays, and
+    // the switch completes from edge finish_from and has completed at finish_until
     phase_t phase;
     int arm_reg;
     int arm_edge;
+    int arm_event;
+    int preload_delays;
     int ready_edge;
     int switch_marker;
     int switch_edge;
+    int switch_event;
     int switch_time[BANDS];
     bit switch_applied[BANDS];
-    int switch_countdown;
+    int finish_from;
+    int finish_until;
     bit switched_once;
     int active_set;
+    int events;
 
     // coefficient banks, the word of each output [band][polarization]; where a coefficient write
     // with new data raced the preload of its word, every word the preload may have taken stands,
@@ -188,10 +212,17 @@ package nlc_model_pkg;
     int last_word_edge;
     bit flush;
 
-    // status seen by reads, per edge
+    // status as a read would see it after each edge: the settled or old value, and the fields
+    // inside a window with their new value and the event that the window belongs to
     bit [15:0] status_value[HISTORY];
-    bit [15:0] status_care[HISTORY];
-    bit status_pair[HISTORY];
+    bit [15:0] window_mask[HISTORY][WINDOWS];
+    bit [15:0] window_new[HISTORY][WINDOWS];
+    int window_event[HISTORY][WINDOWS];
+
+    // the latest event of each window that a read saw new, and the reads inside each window
+    int seen_new[WINDOWS];
+    int window_reads[WINDOWS];
+    int window_new_reads[WINDOWS];
 
     int report_limit;
 
@@ -233,11 +264,19 @@ package nlc_model_pkg;
       ready_edge = 0;
       switch_marker = 0;
       switch_edge = 0;
-      foreach (status_value[i]) begin
+      foreach (status_value[i])
         status_value[i] = 0;
-        status_care[i] = 0;
-        status_pair[i] = 0;
+      foreach (window_mask[i, w]) begin
+        window_mask[i][w] = 0;
+        window_new[i][w] = 0;
+        window_event[i][w] = 0;
       end
+      foreach (seen_new[w]) begin
+        seen_new[w] = -1;
+        window_reads[w] = 0;
+        window_new_reads[w] = 0;
+      end
+      events = 0;
       report_limit = 30;
       edge_count = 0;
       reset_seen = 0;
@@ -281,7 +320,9 @@ package nlc_model_pkg;
         change_skew[b] = 0;
         change_time[b] = NEVER;
         change_moved[b] = 1;
-        settle_countdown[b] = 0;
+        settle_from[b] = NEVER;
+        settle_until[b] = NEVER;
+        change_event[b] = 0;
         switch_time[b] = NEVER;
         switch_applied[b] = 0;
       end
@@ -294,9 +335,11 @@ package nlc_model_pkg;
       end
       phase = SW_IDLE;
       arm_reg = 0;
+      preload_delays = 0;
+      finish_from = NEVER;
+      finish_until = NEVER;
       switched_once = 0;
       active_set = 0;
-      switch_countdown = 0;
       packet_open = 0;
       packet_words.delete();
       packet_length = 0;
@@ -489,6 +532,8 @@ package nlc_model_pkg;
         return;
       end
 
+      advance();
+
       if (in.cfg_valid)
         take_word(in.cfg_first, in.cfg_last, in.cfg_data);
 
@@ -496,23 +541,29 @@ package nlc_model_pkg;
       if (!in.hold)
         accept_slot(in);
 
-      for (int b = 0; b < BANDS; b++)
-        if (settle_countdown[b] > 0) begin
-          settle_countdown[b]--;
-          if (settle_countdown[b] == 0)
-            pending[b] = PEND_NONE;
-        end
-      if (switch_countdown > 0) begin
-        switch_countdown--;
-        if (switch_countdown == 0) begin
-          phase = SW_IDLE;
-          switched_once = 1;
-          active_set = arm_reg;
-        end
-      end
-
       port = in;
       record_status();
+    endfunction
+
+    // the status changes that take effect at this edge, before the requests it samples are decided
+    function void advance();
+      for (int b = 0; b < BANDS; b++) begin
+        if (pending[b] == PEND_MARKED && edge_count >= settle_from[b])
+          pending[b] = PEND_SETTLE;
+        if (pending[b] == PEND_SETTLE && edge_count >= settle_until[b])
+          pending[b] = PEND_NONE;
+      end
+      if (phase == SW_PRELOAD && edge_count >= arm_edge + PRELOAD_LAST + preload_delays) begin
+        phase = SW_READY;
+        ready_edge = edge_count;
+      end
+      if (phase == SW_SWITCHING && edge_count >= finish_from)
+        phase = SW_SETTLE;
+      if (phase == SW_SETTLE && edge_count >= finish_until) begin
+        phase = SW_IDLE;
+        switched_once = 1;
+        active_set = arm_reg;
+      end
     endfunction
 
     function void accept_slot(sample_t in);
@@ -531,6 +582,9 @@ package nlc_model_pkg;
             pending[b] = PEND_MARKED;
             change_time[b] = n + live_skew[b];
             change_moved[b] = 0;
+            settle_from[b] = NEVER;
+            settle_until[b] = NEVER;
+            change_event[b] = ++events;
             changes++;
             if (change_skew[b] < live_skew[b])
               skips++;
@@ -543,6 +597,9 @@ package nlc_model_pkg;
           phase = SW_SWITCHING;
           switch_marker = n;
           switch_edge = edge_count;
+          switch_event = ++events;
+          finish_from = NEVER;
+          finish_until = NEVER;
           for (int b = 0; b < BANDS; b++) begin
             switch_time[b] = NEVER;
             switch_applied[b] = 0;
@@ -559,13 +616,15 @@ package nlc_model_pkg;
         presented[b][n % RING] = n - live_skew[b];
       end
 
-      // pending changes settle once both streams have passed the marker
-      for (int b = 0; b < BANDS; b++) begin
-        if (pending[b] == PEND_MARKED && n >= change_time[b] + SETTLE_FIRST)
-          pending[b] = PEND_SETTLE;
-        if (pending[b] == PEND_SETTLE && settle_countdown[b] == 0 && n >= change_time[b] + SETTLE_LAST)
-          settle_countdown[b] = SETTLE_EDGES + 1;
-      end
+      // a pending change settles while stream B passes the marker, presented at aligned time
+      // change_time; open edge E(k) of aligned time t follows the edge that samples slot t + k - 1
+      for (int b = 0; b < BANDS; b++)
+        if (pending[b] == PEND_MARKED || pending[b] == PEND_SETTLE) begin
+          if (settle_from[b] == NEVER && n >= change_time[b] + SETTLE_FIRST - 1)
+            settle_from[b] = edge_count + 1;
+          if (settle_until[b] == NEVER && n >= change_time[b] + SETTLE_LAST - 1)
+            settle_until[b] = edge_count + 1;
+        end
 
       // each band switches where its slot reaches the switch marker
       if (phase == SW_SWITCHING || phase == SW_SETTLE) begin
@@ -585,10 +644,11 @@ package nlc_model_pkg;
           else if (switch_time[b] > last)
             last = switch_time[b];
         end
-        if (all && phase == SW_SWITCHING && n >= last + SWITCH_FIRST)
-          phase = SW_SETTLE;
-        if (phase == SW_SETTLE && switch_countdown == 0 && n >= last + SWITCH_LAST)
-          switch_countdown = SETTLE_EDGES + 1;
+        // the switch completes where the last band's bank loads
+        if (all && finish_from == NEVER && n >= last + SWITCH_FIRST - 1)
+          finish_from = edge_count + 1;
+        if (all && finish_until == NEVER && n >= last + SWITCH_LAST - 1)
+          finish_until = edge_count + 1;
       end
     endfunction
 
@@ -626,7 +686,6 @@ package nlc_model_pkg;
       r.coef_write = 0;
       r.header_seen = 0;
       r.late = 0;
-      r.window_end = NEVER;
       r.queued_late = 0;
       if (queue.size() > 0) begin
         nlc_response previous = queue[queue.size() - 1];
@@ -638,13 +697,6 @@ package nlc_model_pkg;
         deepest_backlog = queue.size();
       status_count[status]++;
       return r;
-    endfunction
-
-    // a request that changes the status closes the window of earlier status reads
-    function void close_status_reads();
-      foreach (queue[i])
-        if (queue[i].status_read && queue[i].window_end == NEVER)
-          queue[i].window_end = edge_count - 1;
     endfunction
 
     function int opcode_length(bit [3:0] opcode);
@@ -666,6 +718,11 @@ package nlc_model_pkg;
         void'(respond(opcode, ST_LENGTH, argument));
         return;
       end
+
+      // a coefficient access takes the memory first, and one in the preload's reads delays it
+      if ((opcode == OP_COEF_WRITE || opcode == OP_COEF_READ) && phase == SW_PRELOAD
+          && edge_count > arm_edge && edge_count <= arm_edge + PRELOAD_ISSUE + preload_delays)
+        preload_delays++;
 
       case (opcode)
         OP_REG_WRITE: register_write(int'(argument), packet_words[1]);
@@ -722,7 +779,6 @@ package nlc_model_pkg;
           void'(respond(opcode, ST_BUSY, 8'(address)));
         end else begin
           void'(respond(opcode, ST_OK, 8'(address)));
-          close_status_reads();
           skew_reg[address] = int'(data[5:0]);
           pending[address] = PEND_WAIT;
           change_write[address] = edge_count;
@@ -733,14 +789,13 @@ package nlc_model_pkg;
       end else if (address == REG_ARM) begin
         if (data[15:3] != 0)
           bench_fail("arm write with bits above the field");
-        if (phase == SW_SETTLE || switch_countdown > 0) begin
+        if (phase == SW_SETTLE) begin
           bench_fail("arm while the last switch may be finishing");
           void'(respond(opcode, ST_BUSY, 8'(address)));
         end else if (phase != SW_IDLE) begin
           void'(respond(opcode, ST_BUSY, 8'(address)));
         end else begin
           void'(respond(opcode, ST_OK, 8'(address)));
-          close_status_reads();
           arm(int'(data[2:0]));
         end
       end else begin
@@ -769,6 +824,8 @@ package nlc_model_pkg;
     function void arm(int set);
       arm_reg = set;
       arm_edge = edge_count;
+      arm_event = ++events;
+      preload_delays = 0;
       phase = SW_PRELOAD;
       for (int b = 0; b < BANDS; b++)
         for (int p = 0; p < 2; p++) begin
@@ -783,67 +840,53 @@ package nlc_model_pkg;
     // status as a read would see it after this edge
     function void record_status();
       bit [15:0] value = 0;
-      bit [15:0] care = 16'hffff;
-      bit pair = 0;
       int slot = edge_count % HISTORY;
+      for (int w = 0; w < WINDOWS; w++)
+        window_mask[slot][w] = 0;
 
       for (int b = 0; b < BANDS; b++)
-        case (pending[b])
-          PEND_WAIT, PEND_MARKED: value[b] = 1;
-          PEND_SETTLE: care[b] = 0;
-          default: ;
-        endcase
+        if (pending[b] != PEND_NONE)
+          value[b] = 1;
+      for (int b = 0; b < BANDS; b++)
+        if (pending[b] == PEND_SETTLE)
+          open_window(slot, WIN_CHANGE + b, 16'(1) << b, 16'h0, change_event[b]);
 
       case (phase)
         SW_PRELOAD: begin
-          care[5:4] = 0;
-          pair = 1;
+          value[4] = 1;
+          if (edge_count >= arm_edge + PRELOAD_FIRST)
+            open_window(slot, WIN_PRELOAD, 16'h0030, 16'h0020, arm_event);
         end
         SW_READY: value[5] = 1;
         SW_SWITCHING: begin
-          if (edge_count <= switch_edge + 3)
-            care[6:5] = 0;
+          if (edge_count < switch_edge + TAKEN_LAST)
+            value[5] = 1;
           else
             value[6] = 1;
+          if (edge_count > switch_edge && edge_count < switch_edge + TAKEN_LAST)
+            open_window(slot, WIN_TAKEN, 16'h0060, 16'h0040, switch_event);
         end
-        SW_SETTLE: care[6] = 0;
+        SW_SETTLE: begin
+          value[6] = 1;
+          open_window(slot, WIN_SWITCHED, 16'h07c0, {5'd0, 3'(arm_reg), 8'h80}, switch_event);
+        end
         default: ;
       endcase
-      if (switch_countdown > 0)
-        care[6] = 0;
 
+      // the active set reads 0 until the first switch has completed
       value[7] = switched_once;
-      if ((phase == SW_SETTLE || switch_countdown > 0) && !switched_once)
-        care[7] = 0;
-
-      // the active set is the last one every band switched to
-      if (phase == SW_SETTLE || switch_countdown > 0)
-        care[10:8] = 0;
-      else if (switched_once)
+      if (switched_once)
         value[10:8] = 3'(active_set);
-      else if (phase != SW_IDLE)
-        care[10:8] = 0;
-
       status_value[slot] = value;
-      status_care[slot] = care;
-      status_pair[slot] = pair;
     endfunction
 
-    // status over the edges a read may have sampled
-    function void status_expect(nlc_response r, output bit [15:0] value, output bit [15:0] care, output bit pair);
-      int last = edge_count < r.window_end ? edge_count : r.window_end;
-      value = status_value[r.request_edge % HISTORY];
-      care = 16'hffff;
-      pair = 1;
-      if (last - r.request_edge >= HISTORY - 8 || last < r.request_edge) begin
-        care = 16'hf800;
-        pair = 0;
-        return;
-      end
-      for (int e = r.request_edge; e <= last; e++) begin
-        care &= status_care[e % HISTORY] & ~(status_value[e % HISTORY] ^ value);
-        pair &= status_pair[e % HISTORY];
-      end
+    function void open_window(int slot, int w, bit [15:0] mask, bit [15:0] value, int event_id);
+      for (int v = 0; v < WINDOWS; v++)
+        if (window_mask[slot][v] & mask)
+          bench_fail($sformatf("STATUS windows %0d and %0d overlap at edge %0d", v, w, edge_count));
+      window_mask[slot][w] = mask;
+      window_new[slot][w] = value & mask;
+      window_event[slot][w] = event_id;
     endfunction
 
     // reset drops the responses still owed, and leaves a coefficient write that may not have landed unknown
@@ -969,19 +1012,45 @@ package nlc_model_pkg;
       return last_word_edge + 1 > wait_edge ? last_word_edge + 1 : wait_edge;
     endfunction
 
+    // a read returns the status after the edge that samples its last word: each field inside a
+    // window old or new, with the fields of one event together and never old after a read that
+    // saw the event's new value, and every other field settled
     function void check_status_word(nlc_response r, logic [15:0] data);
-      bit [15:0] value, care;
-      bit pair;
-      status_expect(r, value, care, pair);
-      if ((data & care) !== (value & care))
-        fail($sformatf("STATUS read %h, expected %h under mask %h", data, value, care));
-      if (pair && data[4] === data[5])
-        fail($sformatf("STATUS read %h during a preload: exactly one of bits 4 and 5 must be set", data));
+      int slot = r.request_edge % HISTORY;
+      bit [15:0] value = status_value[slot];
+      bit [15:0] fixed = 16'hffff;
       status_seen = data;
       status_reads_seen++;
-      if (phase == SW_PRELOAD && pair && data[5] === 1'b1 && r.request_edge > arm_edge) begin
-        phase = SW_READY;
-        ready_edge = edge_count;
+      if (edge_count - r.request_edge >= HISTORY) begin
+        bench_fail("STATUS read older than the status history");
+        return;
+      end
+      for (int w = 0; w < WINDOWS; w++)
+        fixed &= ~window_mask[slot][w];
+      if ((data & fixed) !== (value & fixed))
+        fail($sformatf("STATUS read %h (request ending at edge %0d), expected %h under mask %h",
+                       data, r.request_edge, value, fixed));
+      for (int w = 0; w < WINDOWS; w++) begin
+        bit [15:0] mask = window_mask[slot][w];
+        logic [15:0] bits = data & mask;
+        if (mask == 0)
+          continue;
+        window_reads[w]++;
+        if (bits === window_new[slot][w]) begin
+          window_new_reads[w]++;
+          seen_new[w] = window_event[slot][w];
+          // a read that saw the preload finished tells the model early
+          if (w == WIN_PRELOAD && phase == SW_PRELOAD && window_event[slot][w] == arm_event) begin
+            phase = SW_READY;
+            ready_edge = edge_count;
+          end
+        end else if (bits === (value & mask)) begin
+          if (seen_new[w] == window_event[slot][w])
+            fail($sformatf("STATUS read %h (request ending at edge %0d): bits %h went back to %h after a read saw %h",
+                           data, r.request_edge, mask, bits, window_new[slot][w]));
+        end else
+          fail($sformatf("STATUS read %h (request ending at edge %0d): bits %h are %h, neither the old %h nor the new %h",
+                         data, r.request_edge, mask, bits, value & mask, window_new[slot][w]));
       end
     endfunction
 
@@ -995,7 +1064,7 @@ package nlc_model_pkg;
     endfunction
 
     function bit switch_idle();
-      return phase == SW_IDLE && switch_countdown == 0;
+      return phase == SW_IDLE;
     endfunction
 
     function bit band_idle(int band);

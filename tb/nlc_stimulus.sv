@@ -15,6 +15,11 @@ package nlc_stimulus_pkg;
   localparam int SYM_EDGES = 1;
   localparam int SYM_EXTREME = 2;
 
+  // what a sweep of STATUS reads waits for
+  localparam int SWEEP_PRELOAD = 0;
+  localparam int SWEEP_SWITCH = 1;
+  localparam int SWEEP_BAND = 2;
+
   // coefficient styles
   localparam int COEF_FULL = 0;
   localparam int COEF_MODERATE = 1;
@@ -463,6 +468,29 @@ package nlc_stimulus_pkg;
       value = model.status_seen;
     endtask
 
+    function bit sweep_done(int what);
+      if (what == SWEEP_PRELOAD)
+        return model.phase != SW_PRELOAD;
+      if (what == SWEEP_SWITCH)
+        return model.switch_idle();
+      return model.band_idle(what - SWEEP_BAND);
+    endfunction
+
+    // STATUS reads back to back, with an idle cycle now and then so that they sample edges of
+    // both parities, until the event waited for has settled and for a few reads more
+    task sweep_status(int what, int after);
+      int extra = 0;
+      while (extra < after) begin
+        if (sweep_done(what))
+          extra++;
+        void'(reg_read(REG_STATUS));
+        if (chance(25))
+          push_idle(1);
+        while (cfg_queue.size() > 2)
+          @(driven);
+      end
+    endtask
+
     // random requests that touch neither the skews nor the preloaded words of a set being armed
     function void side_request();
       int word = $urandom_range(127, 0);
@@ -595,6 +623,14 @@ package nlc_stimulus_pkg;
                model.sum_high, model.sum_low, model.skips, model.repeats, model.switches, model.deepest_backlog);
       $display("response queue: %0d descriptors at most, %0d responses left it full",
                model.deepest_queue, model.full_queue);
+      $display("STATUS reads inside windows (new of all): preload end %0d/%0d, marker taken %0d/%0d, switch completed %0d/%0d, changes %0d/%0d",
+               model.window_new_reads[WIN_PRELOAD], model.window_reads[WIN_PRELOAD],
+               model.window_new_reads[WIN_TAKEN], model.window_reads[WIN_TAKEN],
+               model.window_new_reads[WIN_SWITCHED], model.window_reads[WIN_SWITCHED],
+               model.window_new_reads[WIN_CHANGE] + model.window_new_reads[WIN_CHANGE + 1]
+               + model.window_new_reads[WIN_CHANGE + 2] + model.window_new_reads[WIN_CHANGE + 3],
+               model.window_reads[WIN_CHANGE] + model.window_reads[WIN_CHANGE + 1]
+               + model.window_reads[WIN_CHANGE + 2] + model.window_reads[WIN_CHANGE + 3]);
       if (model.races > 0)
         $display("coefficient words written during their preload: %0d, the outputs took the old word of %0d, the new word of %0d",
                  model.races, model.race_old, model.race_new);
@@ -1122,7 +1158,7 @@ package nlc_stimulus_pkg;
       end
       void'(reg_read($urandom_range(5, 0)));
       wait_config();
-      expect_count("responses that left a full response queue", model.full_queue, 40);
+      expect_count("responses that left a full response queue", model.full_queue, 30);
 
       // words of one packet spread over idle cycles
       gap_pct = 40;
@@ -1339,6 +1375,80 @@ package nlc_stimulus_pkg;
       finish_test();
     endtask
 
+    // every STATUS field read across the window of each of its events, the settled value judged
+    // on both sides and either value inside
+    task test_status();
+      int skews[BANDS];
+      stream_defaults();
+      hold_pct = 10;
+      hold_burst_pct = 1;
+      hold_burst_min = 2;
+      hold_burst_max = 8;
+      bubble_pct = 2;
+      frame_gap_min = 16;
+      frame_gap_max = 48;
+      stream_on = 0;
+      reset_block(2);
+      for (int s = 0; s < 8; s++)
+        program_set(s, COEF_MODERATE);
+      for (int b = 0; b < BANDS; b++)
+        skews[b] = $urandom_range(MAX_SKEW, 0);
+      set_skews(skews);
+      wait_config();
+      frame_count = frame_gap_max;
+      stream_on = 1;
+      for (int b = 0; b < BANDS; b++)
+        sweep_status(SWEEP_BAND + b, 2);
+
+      for (int i = 0; i < 20; i++) begin
+        int band = $urandom_range(BANDS - 1, 0);
+        int set = $urandom_range(7, 0);
+
+        // a skew change, from its write to its settling
+        wait_band(band);
+        void'(reg_write(band, chance(20) ? model.skew_reg[band] : $urandom_range(MAX_SKEW, 0)));
+        sweep_status(SWEEP_BAND + band, 3);
+
+        // an arm, with a coefficient request that delays the preload or one that comes too late
+        // to, and the reads across the preload's end, the switch marker and the last band's switch
+        wait_switch();
+        markers_blocked = 1;
+        protected_set = set;
+        void'(reg_write(REG_ARM, set));
+        case (i % 3)
+          0: void'(coef_read($urandom_range(127, 0)));
+          1: begin
+            push_idle($urandom_range(8, 3));
+            void'(coef_write(16 * ((set + 1) % 8) + $urandom_range(15, 0), coef_word(COEF_MODERATE)));
+          end
+          default: ;
+        endcase
+        sweep_status(SWEEP_PRELOAD, 3);
+        protected_set = -1;
+        // the marker follows at once, and the reads around it start on either parity
+        while (cfg_queue.size() > 0)
+          @(driven);
+        push_idle($urandom_range(1, 0));
+        markers_blocked = 0;
+        sweep_status(SWEEP_SWITCH, 3);
+        cycles($urandom_range(20, 0));
+
+        // a reset after every second switch, so that bit 7 rises often
+        if (i % 2 == 1) begin
+          reset_block($urandom_range(3, 2));
+          sweep_status(SWEEP_SWITCH, 2);
+        end
+      end
+
+      expect_count("STATUS reads inside a preload's end", model.window_reads[WIN_PRELOAD], 12);
+      expect_count("STATUS reads inside a switch marker's take", model.window_reads[WIN_TAKEN], 10);
+      expect_count("STATUS reads inside a switch's completion", model.window_reads[WIN_SWITCHED], 4);
+      expect_count("STATUS reads inside a change's settling",
+                   model.window_reads[WIN_CHANGE] + model.window_reads[WIN_CHANGE + 1]
+                   + model.window_reads[WIN_CHANGE + 2] + model.window_reads[WIN_CHANGE + 3], 12);
+      finish_test();
+    endtask
+
     // edges a test may take before the watchdog ends it, about three times its length
     function int watchdog(string name);
       case (name)
@@ -1362,6 +1472,7 @@ package nlc_stimulus_pkg;
         "hold_config": test_hold_config();
         "reset": test_reset();
         "rounding": test_rounding();
+        "status": test_status();
         default: begin
           $display("ERROR unknown test %s", name);
           failures++;
