@@ -843,6 +843,19 @@ package nlc_stimulus_pkg;
             change_at(b, low + rise, $urandom_range(4, 2), $urandom_range(1, 0), $urandom_range(2, 0), parity);
           end
       wait_bands();
+
+      // rises of 16 and 17 slots bring stream A's repeat of the marker or of the slot before it
+      // onto the edge where stream B passes the marker and the marker store takes new slots:
+      // every band, from old skews of both parities, with the marker at odd and even aligned
+      // times and with or without a held cycle before it
+      for (int b = 0; b < BANDS; b++)
+        for (int rise = 16; rise <= 17; rise++)
+          for (int variant = 0; variant < 8; variant++) begin
+            int low = 2 * $urandom_range((MAX_SKEW - rise) / 2 - 1, 0) + variant % 2;
+            change_at(b, low, $urandom_range(5, 2));
+            change_at(b, low + rise, $urandom_range(4, 2), (variant / 4) % 2, 0, (variant / 2) % 2);
+          end
+      wait_bands();
       hold_pct = 10;
 
       // every band leaving small skews of both parities, where the decision stream reads the
