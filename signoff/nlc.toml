@@ -56,8 +56,11 @@ sources.VDD = [["M7", 3.482, 6.168], ["M7", 3.482, 16.968], ["M7", 3.482, 27.768
 # Each build writes a damaged copy under build/faults and moves it over the
 # file that the check reads, in the fault's own copy of the build. make -o
 # keeps the final database as it is, so that no stage of the layout is redone.
+# A build folder of over 3 GB is copied without its large files, so each
+# fault names those that its check reads.
 [[fault]]
 name = "scan_chains_crossed"
+needs = ["build/layout/6_final.v"]
 build = "python3 tests/cases/scan_chains_crossed.py build/layout/6_final.v build/faults/6_final.v && mv build/faults/6_final.v build/layout/6_final.v"
 command = "make -o build/layout/6_final.odb check-scan THREADS=4"
 says = "FAIL scan shift: chain 2 ends at scan_out[5]"
@@ -76,12 +79,14 @@ says = "FAIL reset x synthesis: 42 unknown control outputs over 65 edges, first 
 
 [[fault]]
 name = "slvt_over_limit"
+needs = ["build/layout/6_final.odb"]
 build = "make -f tests/cases/faults.mk build/faults/slvt_over_limit.odb && mv build/faults/slvt_over_limit.odb build/layout/6_final.odb"
 command = "make -o build/layout/6_final.odb check-slvt THREADS=4"
 says = "FAIL slvt share: 36.00%"
 
 [[fault]]
 name = "pin_wrong_half"
+needs = ["build/layout/6_final.odb", "build/layout/2_floorplan.def"]
 build = "make -f tests/cases/faults.mk build/faults/pin_wrong_half.odb && mv build/faults/pin_wrong_half.odb build/layout/6_final.odb"
 command = "make -o build/layout/6_final.odb check-floorplan-final THREADS=4"
 says = "out_valid at 116.220 um is on the wrong side of the midline"
@@ -94,6 +99,7 @@ says = "FAIL feed points: signoff/nlc.toml differs from build/layout/6_final_sou
 
 [[fault]]
 name = "gate_changed"
+needs = ["build/layout/6_final.v", "build/synth/nlc.v", "build/synth/stages/*"]
 build = "python3 tests/cases/gate_changed.py build/layout/6_final.v build/faults/6_final.v && mv build/faults/6_final.v build/layout/6_final.v"
 command = "make -s -o build/layout/6_final.odb -o build/synth/nlc.v equiv-final THREADS=4"
 says = "FAIL equivalence: build/equiv-final/nlc_logic.v differs from the RTL"
