@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/groups/%/inputs.sha
-.PHONY: all synth groups early-synth equiv equiv-final ci signoff feed-points FORCE
+.PHONY: all synth groups early-synth equiv equiv-final queue-proof ci signoff feed-points FORCE
 
 all: synth
 
@@ -122,10 +122,16 @@ $(EQUIV_FINAL)/proved: $(EQUIV_FINAL)/inputs.sha
 
 equiv-final: $(EQUIV_FINAL)/proved
 
+# proof that a full response queue pops on the same edge
+queue-proof:
+	sby -f --prefix $(BUILD)/formal/response_queue tests/formal/response_queue_full.sby > $(BUILD)/formal-queue.log 2>&1 \
+		|| { tail -20 $(BUILD)/formal-queue.log; exit 1; }
+	@grep 'DONE' $(BUILD)/formal-queue.log
+
 # continuous integration
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: equiv early-synth
+ci: equiv early-synth queue-proof
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # sign-off from a clean checkout
