@@ -107,3 +107,56 @@ Second review
      - medium
      - Every request is at least as long as its response. Reads are padded, and a short packet gets a one-word error response.
      - ``test=config``
+
+Hand-off review
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Hold at FF passes by +5.6 ps, and flat timing at the chip reads hold inside a block a few ps worse. Most of the 4,266 hold buffers sit on scan paths between flops of different clock-tree leaves.
+     - high
+     - The chains are stitched again along the clock tree once it is built, and hold is repaired to 15 ps. The specification sets a hold target of +10 ps at FF in both modes.
+     - layout run 7; the sign-off goals on hold at FF in both modes
+   * - T2
+     - The layout scripts call commands and options that OpenROAD does not have, so they cannot move to it.
+     - medium
+     - Those calls sit behind six procs in one file of the tool folder, and the layout scripts keep to OpenROAD's commands.
+     - layout run 6, byte-identical at every stage
+   * - T3
+     - The project's own checks were never seen to fail, so a check that cannot fail would go unnoticed.
+     - medium
+     - Each own check has a planted fault in the sign-off configuration, with the message it must print.
+     - sign-off faults
+   * - T4
+     - The final routed netlist was proved equal to the RTL once by hand, and the floorplan and scan check read only the placement.
+     - medium
+     - ``make signoff`` proves the final netlist without fill and taps, with ``scan_en`` at 0, and runs the floorplan and scan check on the final layout.
+     - ``make equiv-final``; ``make check-floorplan-final``
+   * - T5
+     - A response-queue entry written without a push (a surviving mutant) shows only when the queue is full, and the bench never held the queue full long enough to judge it.
+     - low
+     - No design change. ``test=config`` fills the queue to its five descriptors and checks every response word, and a proof shows that a full queue always pops on the same edge, so the mutant changes no output.
+     - ``test=config``; ``make queue-proof``; sign-off fault ``full_queue_drop``
+   * - T6
+     - A coefficient write with new data to a word of the set being preloaded was never exercised, so a preload that mixed old and new coefficients of one word would pass.
+     - medium
+     - The bench races such a write against the preload and accepts, for that output, the old or the new word whole, and exact values everywhere else.
+     - ``test=switch``; ``test=hold_config``; sign-off fault ``preload_race_mixed``
+   * - T7
+     - The STATUS fields were not judged while they changed, so a late or early field, or the fields of one event changing apart, would pass.
+     - medium
+     - The interface gives a window of read edges for each STATUS event, and the bench judges every read against it.
+     - ``test=status`` and every other run; sign-off fault ``status_switch_late``
+   * - T8
+     - The specification places the engine slices across the middle, but the flow constrains only macros, pins, blockages and the grid, and the router reads the deskew column at 94%.
+     - low
+     - The specification describes the placement as built and why it serves the data flow. Band regions made wire length worse and were not kept. The column's M6 traffic is SRAM read data, which hold buffers do not add to.
+     - the floorplan units run; layout run 7
