@@ -1,5 +1,5 @@
 Layout run 7: scan chains by clock-tree leaf
-===========================================
+=============================================
 
 Run 5 reached +5.6 ps of hold at the fast corner, the margin that the flow
 repaired to, with 4,266 hold buffers. More than half of them sat on scan
