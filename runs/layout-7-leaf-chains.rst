@@ -34,7 +34,7 @@ cell area, taps included         9,320 um2    not kept     9,434 um2
 flow setup WNS, func SS          +62.2 ps     +66.5 ps     +69.3 ps
 flow hold WNS, FF, both modes    +5.9 ps      +9.6 ps      +15.0 ps
 sign-off setup, func SS          +69.0 ps     not run      +76.8 ps
-sign-off hold, func and shift FF +5.6 ps      not run      +14.3 ps
+sign-off hold, FF, both modes    +5.6 ps      not run      +14.3 ps
 sign-off hold, TT                +12.5 ps     not run      +23.6 ps
 sign-off power                   78.2 mW      not run      78.6 mW
 sign-off IR drop                 0.88%        not run      0.88%
