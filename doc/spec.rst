@@ -355,7 +355,7 @@ GROUPS   cells        registers
 ======= ============ ==========
 
 ``GROUPS`` is 3. Scan, the clock tree, hold repair and port buffers bring
-the routed block to 49,660 cells, taps and fill aside.
+the routed block to 50,929 cells, taps and fill aside.
 
 Clocking
 --------
