@@ -46,7 +46,8 @@ module reset_x_tb;
     .scan_out(scan_out)
   );
 
-  int idle_cycles = 64;
+  int idle_cycles = 8;
+  int traffic_cycles = 120;
   string netlist = "rtl";
   int edges = 0;
   int checked = 0;
@@ -61,6 +62,7 @@ module reset_x_tb;
   // idle inputs, reset low from the start
   initial begin
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    void'($value$plusargs("traffic_cycles=%d", traffic_cycles));
     void'($value$plusargs("netlist=%s", netlist));
     rst_n = 1'b0;
     in_sym = '0;
@@ -73,6 +75,29 @@ module reset_x_tb;
     cfg_in_last = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+  end
+
+  // traffic after the idle cycles
+  // Known symbols with frames and held cycles, and a register read, a SKEW
+  // write and an ARM write in turn every 8 cycles, so that registers which
+  // only traffic moves show an unknown start too. The SRAMs start unknown,
+  // so only control outputs are judged.
+  always @(posedge clk) begin
+    automatic int cycle = edges - RESET_CYCLES - idle_cycles;
+    if (cycle >= 0) begin
+      in_sym <= {4{cycle[7:0], 8'h5a, ~cycle[7:0], 8'ha5}};
+      in_valid <= cycle % 5 != 4;
+      in_frame <= cycle % 16 == 0;
+      in_hold <= cycle % 7 == 3;
+      cfg_in_valid <= cycle % 8 < 2;
+      cfg_in_first <= cycle % 8 == 0;
+      cfg_in_last <= cycle % 8 == 1;
+      case ((cycle / 8) % 3)
+        0: cfg_in_data <= cycle % 8 == 0 ? 16'h2005 : 16'h0000;
+        1: cfg_in_data <= cycle % 8 == 0 ? 16'h1000 + 16'((cycle / 24) % 4) : 16'h0003;
+        default: cfg_in_data <= cycle % 8 == 0 ? 16'h1004 : 16'h0001;
+      endcase
+    end
   end
 
   // The outputs are judged at the falling edge, so each value is the one that
@@ -100,7 +125,7 @@ module reset_x_tb;
       judge("scan_out", scan_out);
       checked++;
     end
-    if (edges == RESET_CYCLES + idle_cycles) begin
+    if (edges == RESET_CYCLES + idle_cycles + traffic_cycles) begin
       if (unknown == 0)
         $display("PASS reset x %s: control outputs known at all %0d edges after a %0d-cycle reset",
                  netlist, checked, RESET_CYCLES);

@@ -69,13 +69,13 @@ says = "FAIL scan shift: chain 2 ends at scan_out[5]"
 name = "sideband_unreset_rtl"
 patch = "tests/cases/sideband_unreset.patch"
 command = "make check-reset-x THREADS=4"
-says = "FAIL reset x rtl: 42 unknown control outputs over 65 edges, first out_valid"
+says = "FAIL reset x rtl: 91 unknown control outputs over 129 edges, first out_valid"
 
 [[fault]]
-name = "sideband_unreset_synthesis"
-patch = "tests/cases/sideband_unreset.patch"
+name = "sideband_index_unreset_synthesis"
+patch = "tests/cases/sideband_index_unreset.patch"
 command = "make check-reset-x-synthesis THREADS=4"
-says = "FAIL reset x synthesis: 42 unknown control outputs over 65 edges, first out_valid"
+says = "FAIL reset x synthesis: 91 unknown control outputs over 129 edges, first out_valid"
 
 [[fault]]
 name = "slvt_over_limit"
