@@ -224,6 +224,7 @@ result [expr {$signal_ports == [llength $expected]}] pin_count \
 
 set midline [expr {[$die dy] / 2.0}]
 set last_y [expr {[$die yMax] + 1}]
+set last_bottom [expr {[$die yMax] + 1}]
 set misses {}
 foreach pair $expected {
     lassign $pair bterm direction
@@ -250,8 +251,11 @@ foreach pair $expected {
     }
     if {$y >= $last_y} {
         lappend misses [format "%s at %.3f um is out of order" $name [microns $y]]
+    } elseif {[$box yMax] > $last_bottom} {
+        lappend misses [format "%s at %.3f um overlaps the pin above it" $name [microns $y]]
     }
     set last_y $y
+    set last_bottom [$box yMin]
 }
 result [expr {![llength $misses]}] pin_order \
     "[llength $misses] misses on the west edge [lrange $misses 0 4]"

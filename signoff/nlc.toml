@@ -92,6 +92,13 @@ command = "make -o build/layout/6_final.odb check-floorplan-final THREADS=4"
 says = "out_valid at 116.220 um is on the wrong side of the midline"
 
 [[fault]]
+name = "pin_overlap"
+needs = ["build/layout/6_final.odb", "build/layout/2_floorplan.def"]
+build = "make -f tests/cases/faults.mk build/faults/pin_overlap.odb && mv build/faults/pin_overlap.odb build/layout/6_final.odb"
+command = "make -o build/layout/6_final.odb check-floorplan-final THREADS=4"
+says = "out_valid at 82.032 um overlaps the pin above it"
+
+[[fault]]
 name = "straps_moved"
 build = "python3 tests/cases/straps_moved.py build/layout/6_final_sources.toml build/faults/6_final_sources.toml && mv build/faults/6_final_sources.toml build/layout/6_final_sources.toml"
 command = "make -s -o build/layout/6_final.odb feed-points THREADS=4"
