@@ -1,4 +1,4 @@
-# deliberate test bug: helpers of the fault scripts that damage a copy of the
+# deliberate test bug: shared functions of the fault scripts that damage a copy of the
 # final netlist
 import os
 import re
