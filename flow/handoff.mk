@@ -1,5 +1,6 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) $(LAYOUT_ENV)
 
 .PHONY: handoff
 
@@ -10,20 +11,47 @@ $(HANDOFF)/nlc_func_view.sdc: $(SDC_FUNC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/nlc_%.lib: $(LAYOUT)/6_final.odb $(HANDOFF)/nlc_func_view.sdc flow/handoff.tcl
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* $(LAYOUT_ENV) $(LAYOUT_RUN) flow/handoff.tcl \
-		> $(HANDOFF)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff_$*.log; exit 1; }
+# constraints the block was signed with
+$(HANDOFF)/nlc.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	cp $< $@
 
-$(HANDOFF)/nlc.lef $(HANDOFF)/nlc.spef $(HANDOFF)/nlc.v $(HANDOFF)/nlc.sdc: $(HANDOFF)/nlc_SS.lib ;
+$(HANDOFF)/nlc_shift.sdc: $(SDC_SHIFT)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/nlc.v: $(LAYOUT)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/nlc.gds: $(LAYOUT)/6_final.gds
+	mkdir -p $(@D)
 	cp $< $@
+
+# parasitics and abstract
+$(HANDOFF)/nlc.spef: $(LAYOUT)/6_final.odb flow/handoff.tcl
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/handoff.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/handoff.log; exit 1; }
+
+$(HANDOFF)/nlc.lef: $(HANDOFF)/nlc.spef
+	{ echo '# abstract of the final layout, written by make handoff'; \
+	  sed '1{/^# generated-by:/d}' $(HANDOFF)/nlc.raw.lef; } > $@
+
+# timing views, one session a corner
+$(HANDOFF)/nlc_%.lib: $(LAYOUT)/6_final.odb $(HANDOFF)/nlc.spef $(HANDOFF)/nlc_func_view.sdc flow/timing_view.tcl
+	HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT_RUN) flow/timing_view.tcl > $(HANDOFF)/timing_view_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/timing_view_$*.log; exit 1; }
+	{ echo '/* timing view of the final layout at $*, written by make handoff */'; \
+	  sed '1{/^\/\* generated-by:.*\*\/$$/d}' $(HANDOFF)/nlc_$*.raw.lib; } > $@
+	rm $(HANDOFF)/nlc_$*.raw.lib
 
 # pin order, north to south, as placed
 $(HANDOFF)/pin_order.txt: $(LAYOUT)/6_final.def scripts/pin_order.py
 	mkdir -p $(@D)
 	python3 scripts/pin_order.py $< > $@
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nlc_$(corner).lib) \
-	$(HANDOFF)/nlc.lef $(HANDOFF)/nlc.spef $(HANDOFF)/nlc.v $(HANDOFF)/nlc.sdc $(HANDOFF)/nlc.gds \
-	$(HANDOFF)/pin_order.txt
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nlc_$(corner).lib) \
+	$(addprefix $(HANDOFF)/,nlc.lef nlc.spef nlc.v nlc.sdc nlc_shift.sdc nlc.gds pin_order.txt)
+
+handoff: $(HANDOFF_VIEWS)

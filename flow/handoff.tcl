@@ -1,36 +1,17 @@
 set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
 set views $::env(HANDOFF_DIR)
-set corner $::env(HANDOFF_CORNER)
-
-# libraries of one corner
-# Each corner's view is written in a session of its own, because with
-# several corners loaded the fast view would take the slow clock-to-output.
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-}
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeram7_128x64.lib
 
 # routed block
+# The platform's wire settings are left out, because they would overwrite
+# the resistance of the technology's layers with the estimator's values.
 read_db $results/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $views/nlc_func_view.sdc
+
+# parasitics
+# The timing views read this file back, so that they see the same wires as
+# a top that times the block flat from the hand-off views.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/nlc.spef
 
-# timing view
-write_timing_model -library_name nlc_${corner} $views/nlc_${corner}.lib
-
-# views that do not depend on the corner
-if {$corner eq "SS"} {
-    write_spef $views/nlc.spef
-    write_abstract_lef -bloat_occupied_layers $views/nlc.lef
-    write_verilog $views/nlc.v
-    write_sdc -no_timestamp $views/nlc.sdc
-}
+# abstract
+write_abstract_lef -bloat_occupied_layers $views/nlc.raw.lef
