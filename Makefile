@@ -144,12 +144,16 @@ feed-points: $(LAYOUT)/6_final.odb
 		|| { echo "FAIL feed points: $(SIGNOFF_CONFIG) differs from $(LAYOUT)/6_final_sources.toml"; exit 1; }
 	@echo "PASS feed points: $(SIGNOFF_CONFIG) holds the feed points of $(LAYOUT)/6_final_sources.toml"
 
-# The own checks and the proof of the final netlist run even where the
-# sign-off command fails, and any failure fails the target.
+# SIGNOFF_FLAGS = --release applies the release bars.
+# The own checks, the proof of the final netlist and the comparison of the
+# timing views with the sign-off's flat timing run even where the sign-off
+# command fails, and any failure fails the target.
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) handoff feed-points
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/nlc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nlc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory views-signoff || status=1; \
 	exit $$status
 include scripts/checks.mk
+include scripts/views.mk

@@ -111,6 +111,16 @@ build = "python3 tests/cases/gate_changed.py build/layout/6_final.v build/faults
 command = "make -s -o build/layout/6_final.odb -o build/synth/nlc.v equiv-final THREADS=4"
 says = "FAIL equivalence: build/equiv-final/nlc_logic.v differs from the RTL"
 
+# The fast view is written with the slow delays, as a session with several
+# corners loaded would write it. The view comparison must then find boundary
+# slacks that read far better through the view than flat.
+[[fault]]
+name = "fast_view_slow_delays"
+needs = ["build/layout/6_final.odb", "build/handoff/nlc.v", "build/handoff/nlc.spef"]
+build = "make -s -f tests/cases/faults.mk build/faults/fast_view_two_corners.lib && mv build/faults/fast_view_two_corners.lib build/handoff/nlc_FF.lib && rm -rf build/views"
+command = "make -s -o build/layout/6_final.odb -o build/layout/6_final.v -o build/layout/6_final.def -o build/handoff/nlc.spef -o build/handoff/nlc_FF.lib -o build/handoff/pin_order.txt check-views THREADS=4"
+says = "FAIL views handoff FF: 192 slacks read more than 8.0 ps better through the view, the most 172.4 ps (scan_out[5] hold)"
+
 # planted bugs, one for each bench check that was added after the first sign-off
 [[fault]]
 patch = "tests/cases/full_queue_drop.patch"

@@ -14,3 +14,10 @@ build/faults/%.odb: tests/cases/%.tcl
 	FAULT_INPUT=$(FINAL_DATABASE) FAULT_OUTPUT=$@ $(LAYOUT_RUN) $< > build/faults/$*.log 2>&1 \
 		|| { tail -20 build/faults/$*.log; exit 1; }
 	@grep '^fault:' build/faults/$*.log
+
+# timing views, written from the final database in the same way
+build/faults/%.lib: tests/cases/%.tcl
+	mkdir -p $(@D)
+	FAULT_INPUT=$(FINAL_DATABASE) FAULT_OUTPUT=$@ $(LAYOUT_RUN) $< > build/faults/$*.log 2>&1 \
+		|| { tail -20 build/faults/$*.log; exit 1; }
+	@grep '^fault:' build/faults/$*.log
