@@ -11,7 +11,13 @@ SLVT_DATABASE ?= $(LAYOUT)/6_final.odb
 SLVT_LIMIT_PCT := 35
 FLOORPLAN_DATABASE ?= $(LAYOUT)/6_final.odb
 
-CHECK_TARGETS := check-scan check-reset-x check-reset-x-synthesis check-slvt check-floorplan-final
+# the hand-off abstract and the layout it was written from
+ABSTRACT ?= $(HANDOFF)/nlc.lef
+PIN_ORDER ?= $(HANDOFF)/pin_order.txt
+FINAL_DEF ?= $(LAYOUT)/6_final.def
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+CHECK_TARGETS := check-scan check-reset-x check-reset-x-synthesis check-slvt check-floorplan-final check-lef
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -32,6 +38,8 @@ FLOORPLAN_CHECK = CHECK_DATABASE=$(FLOORPLAN_DATABASE) $(LAYOUT_ENV) $(LAYOUT_RU
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CHECKS)/floorplan.log | sed 's/^/floorplan and scan of the final layout: /' \
 	|| echo "FAIL floorplan and scan of the final layout: no verdict (exit $$status), see $(CHECKS)/floorplan.log"; \
 	[ $$status -eq 0 ] && grep -q -E '^[0-9]+ passed, 0 failed$$' $(CHECKS)/floorplan.log
+LEF_CHECK = python3 scripts/check_lef.py --lef $(ABSTRACT) --def $(FINAL_DEF) --pin-order $(PIN_ORDER) \
+	--technology $(TECH_LEF)
 
 $(CHECK_TARGETS) checks: private override THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS) checks: | $(CHECKS)
@@ -54,12 +62,17 @@ check-slvt: $(SLVT_DATABASE)
 check-floorplan-final: $(FLOORPLAN_DATABASE)
 	@$(FLOORPLAN_CHECK)
 
-checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) $(SLVT_DATABASE) $(FLOORPLAN_DATABASE)
+check-lef: $(ABSTRACT) $(FINAL_DEF) $(PIN_ORDER)
+	@$(LEF_CHECK)
+
+checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) $(SLVT_DATABASE) $(FLOORPLAN_DATABASE) \
+	$(ABSTRACT) $(FINAL_DEF) $(PIN_ORDER)
 	@failed=0; \
 	( $(SCAN_CHECK) ) || failed=$$((failed + 1)); \
 	( $(RESET_CHECK) ) || failed=$$((failed + 1)); \
 	( $(RESET_SYNTHESIS_CHECK) ) || failed=$$((failed + 1)); \
 	( $(SLVT_CHECK) ) || failed=$$((failed + 1)); \
 	( $(FLOORPLAN_CHECK) ) || failed=$$((failed + 1)); \
-	echo "checks: $$failed of 5 failed"; \
+	( $(LEF_CHECK) ) || failed=$$((failed + 1)); \
+	echo "checks: $$failed of 6 failed"; \
 	[ $$failed -eq 0 ]
