@@ -111,6 +111,13 @@ build = "python3 tests/cases/gate_changed.py build/layout/6_final.v build/faults
 command = "make -s -o build/layout/6_final.odb -o build/synth/nlc.v equiv-final THREADS=4"
 says = "FAIL equivalence: build/equiv-final/nlc_logic.v differs from the RTL"
 
+[[fault]]
+name = "lef_pin_moved"
+needs = ["build/layout/6_final.def"]
+build = "python3 tests/cases/lef_pin_moved.py build/handoff/nlc.lef build/faults/nlc.lef && mv build/faults/nlc.lef build/handoff/nlc.lef"
+command = "make -s -o build/layout/6_final.odb -o build/layout/6_final.def -o build/handoff/nlc.lef -o build/handoff/nlc_SS.lib -o build/handoff/pin_order.txt check-lef THREADS=4"
+says = "FAIL lef: pin out_valid is M4 (0.000 81.552 0.084 81.576) in the LEF and M4 (0.000 81.408 0.084 81.432) in the layout"
+
 # The fast view is written with the slow delays, as a session with several
 # corners loaded would write it. The view comparison must then find boundary
 # slacks that read far better through the view than flat.
