@@ -40,6 +40,7 @@ FLOORPLAN_CHECK = CHECK_DATABASE=$(FLOORPLAN_DATABASE) $(LAYOUT_ENV) $(LAYOUT_RU
 	[ $$status -eq 0 ] && grep -q -E '^[0-9]+ passed, 0 failed$$' $(CHECKS)/floorplan.log
 LEF_CHECK = python3 scripts/check_lef.py --lef $(ABSTRACT) --def $(FINAL_DEF) --pin-order $(PIN_ORDER) \
 	--technology $(TECH_LEF)
+VIEWS_CHECK = $(MAKE) --no-print-directory -s check-views
 
 $(CHECK_TARGETS) checks: private override THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS) checks: | $(CHECKS)
@@ -74,5 +75,6 @@ checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) 
 	( $(SLVT_CHECK) ) || failed=$$((failed + 1)); \
 	( $(FLOORPLAN_CHECK) ) || failed=$$((failed + 1)); \
 	( $(LEF_CHECK) ) || failed=$$((failed + 1)); \
-	echo "checks: $$failed of 6 failed"; \
+	( $(VIEWS_CHECK) ) || failed=$$((failed + 1)); \
+	echo "checks: $$failed of 7 failed"; \
 	[ $$failed -eq 0 ]
