@@ -55,3 +55,13 @@ HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nlc_$(corner).li
 	$(addprefix $(HANDOFF)/,nlc.lef nlc.spef nlc.v nlc.sdc nlc_shift.sdc nlc.gds pin_order.txt)
 
 handoff: $(HANDOFF_VIEWS)
+
+# committed copies of the views that chip integration reads first
+# The sign-off's rebuilt check compares them with the views just built.
+COMMITTED_VIEWS := $(addprefix views/,nlc.lef nlc_SS.lib nlc_TT.lib nlc_FF.lib pin_order.txt)
+
+.PHONY: commit-views
+
+commit-views: handoff
+	mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(notdir $(COMMITTED_VIEWS))) views/

@@ -480,7 +480,8 @@ def read_row(words, path, number, layout):
 # pin order
 def read_pin_order(path):
     with open(path) as text:
-        lines = [(number, line.split()) for number, line in enumerate(text, 1) if line.strip()]
+        lines = [(number, line.split()) for number, line in enumerate(text, 1)
+                 if line.strip() and not line.startswith("#")]
     if not lines or lines[0][1] != ["pin", "direction", "layer", "x_um", "y_um"]:
         raise Unreadable(f"{path} does not begin with the header line")
     entries = []

@@ -25,6 +25,7 @@ for entry in section.group(1).split(";\n"):
     pins.append((y, x, name.group(1), direction.group(1), layer.group(1)))
 
 # north to south
+print("# pin order of the final layout, north to south, written by make handoff")
 print(f"{'pin':<20} {'direction':<9} {'layer':<5} {'x_um':>8} {'y_um':>8}")
 for y, x, name, direction, layer in sorted(pins, reverse=True):
     print(f"{name:<20} {direction:<9} {layer:<5} {x:8.3f} {y:8.3f}")

@@ -54,8 +54,8 @@ if {$session eq "flat"} {
     set ports {}
     set wires {}
     set widths [dict create]
-    foreach line [lrange [split [read [open $::env(VIEW_PINS)]] \n] 1 end] {
-        if {[llength $line] < 2} continue
+    foreach line [split [read [open $::env(VIEW_PINS)]] \n] {
+        if {[string match "#*" $line] || [lindex $line 0] eq "pin" || [llength $line] < 2} continue
         lassign $line pin direction
         if {[regexp {^(\w+)\[(\d+)\]$} $pin -> base bit]} {
             if {![dict exists $widths $base] || [dict get $widths $base] < $bit} {

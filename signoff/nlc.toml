@@ -37,6 +37,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
+# hand-off views committed for chip integration, written by make commit-views
+[[rebuilt]]
+committed = "views/nlc.lef"
+built = "build/handoff/nlc.lef"
+
+[[rebuilt]]
+committed = "views/nlc_*.lib"
+built = "build/handoff/nlc_*.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "build/handoff/pin_order.txt"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
