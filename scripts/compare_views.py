@@ -22,7 +22,8 @@ def load(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"cannot read {path} ({error.strerror})")
-    head = re.match(r"# reference (\S+) early ([-0-9.]+) late ([-0-9.]+) setup ([-0-9.]+) hold ([-0-9.]+)$",
+    head = re.match(r"# reference (\S+) early ([-0-9.]+) late ([-0-9.]+) setup ([-0-9.]+) hold ([-0-9.]+) "
+                    r"mean ([-0-9.]+)$",
                     lines[0] if lines else "")
     if not head:
         fail(f"{path} has no reference line")
@@ -51,9 +52,9 @@ for item in args.corners:
         fail(f"{corner}: the view has other ports than the layout "
              f"({', '.join(sorted(set(flat) ^ set(view))[:4])})")
 
-    print(f"{corner}: clock at the reference register {float(flat_head.group(2)):.1f} ps early, "
-          f"{float(flat_head.group(3)):.1f} ps late; flat worst setup {float(flat_head.group(4)):.1f} ps, "
-          f"hold {float(flat_head.group(5)):.1f} ps")
+    print(f"{corner}: mean clock arrival {float(flat_head.group(6)):.1f} ps, at the reference register "
+          f"{float(flat_head.group(2)):.1f} ps early and {float(flat_head.group(3)):.1f} ps late; "
+          f"flat worst setup {float(flat_head.group(4)):.1f} ps, hold {float(flat_head.group(5)):.1f} ps")
     print(f"  {'ports':<14} {'count':>5} {'setup flat':>10} {'view':>7} {'view-flat':>15}"
           f" {'hold flat':>10} {'view':>7} {'view-flat':>15}")
     rows = defaultdict(list)

@@ -46,6 +46,7 @@ if {$session eq "flat"} {
         error "the constraints give the port budgets no reference pin"
     }
     lassign [clock_arrival $reference] early late
+    set mean [mean_clock_arrival clk]
 } else {
     read_lef $::env(VIEW_LEF)
     read_liberty $::env(VIEW_LIB)
@@ -106,12 +107,13 @@ if {$session eq "flat"} {
         error "no port budget found in the constraints"
     }
     set reference "u_nlc/clk"
+    set mean 0.0
 }
 
 # slack of every port but the clock
 set out [open $table w]
-puts $out [format "# reference %s early %.3f late %.3f setup %.3f hold %.3f" $reference $early $late \
-    [worst_slack -max] [worst_slack -min]]
+puts $out [format "# reference %s early %.3f late %.3f setup %.3f hold %.3f mean %.3f" $reference $early $late \
+    [worst_slack -max] [worst_slack -min] $mean]
 set lines {}
 foreach object [get_ports *] {
     set port [get_full_name $object]
