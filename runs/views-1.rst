@@ -7,7 +7,7 @@ Each corner has three sessions of its own: flat timing of the netlist and
 SPEF that the sign-off read, flat timing of the hand-off netlist, SPEF and
 SDC, and the block's Liberty view inside a wrapper that carries the
 functional constraints. ``make check-views views-signoff`` ran on commit
-``e695f7b`` and again on ``06f8141``, which adds the mean clock arrival to
+``e695f7b`` and again on ``bb1a57a``, which adds the mean clock arrival to
 the tables, with the same slacks. Each took 14 s.
 
 Views without wires
