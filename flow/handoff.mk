@@ -51,8 +51,13 @@ $(HANDOFF)/pin_order.txt: $(LAYOUT)/6_final.def scripts/pin_order.py
 	mkdir -p $(@D)
 	python3 scripts/pin_order.py $< > $@
 
+# scan chains in shift order
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/nlc.v $(SYNTH)/liberty.txt scripts/scan_chains.py scripts/liberty.py
+	mkdir -p $(HANDOFF)/scan
+	python3 scripts/scan_chains.py $< $(SYNTH)/liberty.txt $(HANDOFF)/scan --order $@
+
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nlc_$(corner).lib) \
-	$(addprefix $(HANDOFF)/,nlc.lef nlc.spef nlc.v nlc.sdc nlc_shift.sdc nlc.gds pin_order.txt)
+	$(addprefix $(HANDOFF)/,nlc.lef nlc.spef nlc.v nlc.sdc nlc_shift.sdc nlc.gds pin_order.txt scan_chains.txt)
 
 handoff: $(HANDOFF_VIEWS)
 

@@ -14,6 +14,7 @@ parser.add_argument('--scan-in', default='scan_in')
 parser.add_argument('--scan-out', default='scan_out')
 parser.add_argument('--scan-enable-pin', default='SE')
 parser.add_argument('--scan-data-pin', default='SI')
+parser.add_argument('--order', help='file for the flops of each chain in shift order')
 arguments = parser.parse_args()
 
 
@@ -191,11 +192,12 @@ def scan_flop(cell):
         if shown is None:
             fail(f'{cell.name}: output {output} has no function')
         outputs[output] = not shown
-    return outputs
+    return outputs, not taken[1]
 
 
 followers = {}
 scan_flops = {}
+state_inverts = {}
 sequential = set()
 for name, cell in cells.items():
     if cell.sequential() and 'clock_gating_integrated_cell' not in cell.attributes:
@@ -203,9 +205,9 @@ for name, cell in cells.items():
     role = follower(cell)
     if role:
         followers[name] = role
-    outputs = scan_flop(cell)
-    if outputs:
-        scan_flops[name] = outputs
+    role = scan_flop(cell)
+    if role:
+        scan_flops[name], state_inverts[name] = role
 
 # loads of each net
 loads = defaultdict(list)
@@ -254,6 +256,7 @@ def next_stops(start_nets):
 chain_of = {}
 lengths = []
 inversions = []
+order = []
 for chain in range(arguments.chains):
     start = f'{arguments.scan_in}[{chain}]'
     end = f'{arguments.scan_out}[{chain}]'
@@ -276,6 +279,7 @@ for chain in range(arguments.chains):
         chain_of[name] = chain
         length += 1
         master, pins = flops[name]
+        order.append((chain, length, name, inverted != state_inverts[master]))
         nets = []
         for output, output_inverts in scan_flops[master].items():
             for net in pins.get(output, []):
@@ -300,6 +304,13 @@ with open(f'{arguments.folder}/scan_chains.svh', 'w') as file:
     file.write(f'localparam int LONGEST = {max(lengths)};\n')
     file.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
     file.write(f"localparam bit INVERTS [CHAINS] = '{{{', '.join(str(int(value)) for value in inversions)}}};\n")
+if arguments.order:
+    with open(arguments.order, 'w') as file:
+        file.write(f'# scan chains of {arguments.netlist} in shift order, written by make handoff\n')
+        file.write('# inverted: the flop state, shown on QN, is the complement of the bit shifted in at scan_in\n')
+        file.write('chain position flop inverted\n')
+        for chain, position, name, inverted in order:
+            file.write(f'{chain} {position} {name} {int(inverted)}\n')
 print(f'scan chains: {len(flops)} flops, each on exactly one of {arguments.chains} chains, '
       f'lengths {" ".join(map(str, lengths))}, '
       f'inverting {" ".join(str(chain) for chain in range(arguments.chains) if inversions[chain]) or "none"}')
