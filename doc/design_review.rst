@@ -160,3 +160,23 @@ Hand-off review
      - low
      - The specification describes the placement as built and why it serves the data flow. Band regions made wire length worse and were not kept. The column's M6 traffic is SRAM read data, which hold buffers do not add to.
      - the floorplan units run; layout run 7
+   * - T9
+     - The timing views were written before the extracted wires reached timing, so every arc left out the routing, and the fast view read output setup up to 100 ps and input hold up to 45 ps better than flat timing.
+     - high
+     - Each corner's view reads the hand-off SPEF back before it is written. The SPEF is extracted without the platform's wire settings, which had overwritten the technology's via resistance.
+     - ``make check-views`` and ``make views-signoff``; views run 1; sign-off fault ``fast_view_slow_delays``
+   * - T10
+     - A fast view written in a session with the slow libraries loaded would take the slow clock-to-output and hide hold misses at the top.
+     - high
+     - Each view is written in a session that loads its own corner alone, and the views are compared with flat timing at each corner.
+     - ``make check-views``; sign-off fault ``fast_view_slow_delays``
+   * - T11
+     - Nothing held the abstract to the layout, so a moved pin or an obstruction on the chip grid's layers would reach the top unnoticed.
+     - medium
+     - An own check compares the LEF with the final DEF and the pin order, pin by pin, and holds M8 and M9 empty.
+     - ``make check-lef``; sign-off fault ``lef_pin_moved``
+   * - T12
+     - The views' clock-to-output arcs carry no derate, while their setup and hold arcs do. A top that takes the derates off the block reads output slacks up to 19 ps better than flat.
+     - medium
+     - No change to the views. The integration notes ask the top to derate the block's delay arcs as any cell's, and to keep 7 ps of hold margin at the block's inputs.
+     - views run 1; the integration notes, timing views

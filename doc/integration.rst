@@ -1,88 +1,250 @@
 NLC integration notes
 =====================
 
-The NLC block is delivered as one flat hard macro with a single clock, a
-synchronous reset and eight scan chains. These notes give what the top-level
-owner needs to place, supply, time and test it. The function and the ports
-are given in the specification and the interface description.
+The NLC block is a flat hard macro with one clock, a synchronous reset and
+eight scan chains. The chip places 32 instances of it along the symbol
+spine. These notes give what the chip team needs to place, supply, time and
+test each instance. Function and ports are given in the specification and
+the interface description. Figures name the run that measured them: sign-off
+run 3 is the release run of ``runs/release-1.0.rst``, views run 1 is
+``runs/views-1.rst``.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff`` from the final
-database.
+``make handoff`` builds every view into ``build/handoff`` from the final
+database. The abstract, the timing views and the pin order are also
+committed in ``views/`` (``make commit-views``), and the sign-off's rebuilt
+check holds the committed copies equal to the ones just built.
 
-================== ===================================================
-file                content
-================== ===================================================
-``nlc.gds``         layout, cells as instances of the kit's cells
-``nlc.lef``         abstract, pins on M4, supplies on M7
-``nlc_SS.lib``      timing view at SS 0.63 V 100 C
-``nlc_TT.lib``      timing view at TT
-``nlc_FF.lib``      timing view at FF
-``nlc.v``           final netlist with scan
-``nlc.spef``        parasitics of the final layout
-``nlc.sdc``         functional constraints as applied to the block
-``pin_order.txt``   every pin with its layer and place, north to south
-================== ===================================================
+====================== ============== =============================================
+file                   committed       content
+====================== ============== =============================================
+``nlc.gds``            no             layout, with the kit's cells as instances
+``nlc.lef``            ``views/``     abstract: pins, M7 supply straps, obstructions
+``nlc_SS.lib``         ``views/``     timing view at SS, 0.63 V, 100 C
+``nlc_TT.lib``         ``views/``     timing view at TT
+``nlc_FF.lib``         ``views/``     timing view at FF
+``nlc.v``              no             final netlist with scan, fill and taps
+``nlc.spef``           no             parasitics of the final layout
+``nlc.sdc``            no             functional constraints the block was signed with
+``nlc_shift.sdc``      no             scan shift constraints the block was signed with
+``pin_order.txt``      ``views/``     every signal pin with its layer and place
+``scan_chains.txt``    no             every chain's flops in shift order
+====================== ============== =============================================
 
-Each timing view is written in a session that loads its own corner alone,
-from the functional constraints without input drivers, so that the top's
-drivers are not counted twice. The SRAMs have typical views only, so every
-figure that rests on them is an estimate.
+``make check-lef`` holds the abstract and the pin order to the final DEF,
+and ``make check-views`` holds the timing views to flat timing. Both run in
+``make checks``.
 
 Outline and pins
 ----------------
 
-The block is 98.82 um wide and 197.64 um high, with its long edge to the
-west. All 317 signal pins are on M4 at the west edge, in the bit order of
-the symbol spine from north to south: ``in_sym[0]`` to ``in_sym[127]``,
-``in_valid``, ``in_frame``, ``in_hold``, the ``cfg_in`` group, ``rst_n``,
-``clk``, ``scan_en`` and ``scan_in``, then ``scan_out``, the ``cfg_out``
-group, ``out_valid`` and ``out_sym[0]`` to ``out_sym[127]``. Inputs lie on
-the north half and outputs on the south half. Signals use M1 to M7 only, so
-M8 and M9 are free over the whole block.
+The block is 98.82 um wide and 197.64 um high, a whole number of placement
+sites (1,830 of 0.054 um across and 732 of 0.27 um up), with its origin at
+the lower left corner. It is placed
+unrotated (N), with its long edge to the west on the spine. All 317 signal
+pins are on M4 at the west edge, each 0.084 um deep and 0.024 um high,
+inputs on the north half and outputs on the south half. From north to
+south:
+
+=================== ======= ================= =================================
+pins                 count   centres (um)      note
+=================== ======= ================= =================================
+``in_sym``           128     197.340 to 119.388  bit 0 at the north end
+``in_valid``,        3       118.764 to 117.564
+``in_frame``,
+``in_hold``
+``cfg_in_*``         19      116.940 to 105.900  data bit 0 first
+``rst_n``            1       105.276
+``clk``              1       104.652
+``scan_en``          1       104.028
+``scan_in``          8       103.404 to 99.132   chain 0 first
+``scan_out``         8       98.508 to 94.092    chain 0 first
+``cfg_out_*``        19      93.420 to 82.044
+``out_valid``        1       81.420
+``out_sym``          128     80.748 to 0.300     bit 0 at the north end
+=================== ======= ================= =================================
+
+``pin_order.txt`` gives the exact place of every pin. Signals use M1 to M7
+only. The abstract obstructs M1 to M7 over the whole die, pins included, as
+the layout tool writes it, and has nothing on M8 or M9. A top router must
+be allowed to reach a pin that lies under an obstruction of its own layer.
 
 Supplies
 --------
 
-The supply pins are the block's vertical M7 straps, VDD and VSS in pairs.
-The chip grid is expected to drop onto them from M8 straps running east to
-west, a VDD and VSS pair every 10.8 um, the first VSS strap 5.4 um above the
-block's lower edge. Sign-off computes the static drop with feed points at
-those 198 crossings per net. The drop limit is 3% per rail for the block
-alone, and a top that adds its own drop must share the limit between the
-levels.
+The supply pins are the block's vertical M7 straps, 0.544 um wide, from
+1.071 um to 196.569 um above the lower edge. Each VDD strap is 0.768 um east
+of a VSS strap.
 
-Clock and reset
----------------
+====== ====================================================================
+net     strap centres, x in um
+====== ====================================================================
+VSS     2.714, 10.814, 13.514, 16.214, 24.314, 35.114, 45.914, 56.714,
+        67.514, 78.314, 89.114
+VDD     3.482, 11.582, 14.282, 16.982, 25.082, 35.882, 46.682, 57.482,
+        68.282, 79.082, 89.882
+====== ====================================================================
 
-``clk`` enters at the west pin and drives one balanced tree. The mean clock
-arrival at the registers is about 217 ps at SS and 127 ps at FF, and every
-register on a port path lies within 9 ps of it. The SRAM clock pins are hung
-on the register tree, within 10 ps of the mean. Port budgets count from the
-mean arrival, so a top that times the block from its timing views sees the
-insertion delay in every arc.
+The pairs stand 10.8 um apart over most of the block and 2.7 um apart over
+the deskew SRAM column, from 10.8 um to 17.3 um. The chip grid is expected to cross them with horizontal M8 straps,
+a VSS and VDD pair every 10.8 um, the first VSS strap 5.4 um above the
+block's lower edge and its VDD strap 0.768 um above that. Sign-off computes
+the static drop with ideal feed points at those 198 crossings on each net.
+The chip floorplan must confirm this assumption, or move the feed points
+and run the drop check again.
 
-``rst_n`` is sampled by a port register and must stay low for at least two
-cycles. Scan shift runs at 100 MHz on the same clock with ``scan_en`` high.
-The eight chains hold 1,146 or 1,147 flops each and run from ``scan_in[i]``
-to ``scan_out[i]``. The flops have inverting outputs, so a chain inverts
-where it passes an odd number of them. The chains have no lockup latches,
-since there is one clock. They are stitched along the clock tree, so
-consecutive flops mostly share a leaf, and a top that reorders them must
-expect more hold buffers on the shift paths.
+The drop of the block alone, with the workload's power and 4 mW added for
+each SRAM, is:
+
+====== ============================ ============================
+corner  VDD                          VSS
+====== ============================ ============================
+TT      6.18 mV, 0.88% (run 3)       5.84 mV, 0.83% (run 3)
+SS      6.86 mV, 1.09% (SS run)      6.49 mV, 1.03% (SS run)
+====== ============================ ============================
+
+The SS figures come from the power and drop run at SS recorded with run 3.
+The worst point is at the coefficient SRAM on both nets. The limit of 3% per
+rail holds for the whole path from the bumps to the cells, so the chip grid
+must keep its own drop at the block's feed points within 3% less the
+block's share, which leaves 1.9% of the supply at SS.
+
+Clock
+-----
+
+``clk`` enters at its west pin and drives one balanced tree. The SRAM
+clock pins are hung on the register tree. Every timing arc of the views
+counts from the clock pin, so it carries the insertion delay to the
+registers:
+
+====== ===================== ========================= =====================
+corner  mean clock arrival    register nearest the mean  port register offset
+====== ===================== ========================= =====================
+SS      217.3 ps              200.0 to 234.5 ps          4.6 ps at most
+TT      160.1 ps              148.0 to 172.0 ps          6.8 ps at most
+FF      128.1 ps              118.4 to 137.6 ps          8.6 ps at most
+====== ===================== ========================= =====================
+
+The arrivals are measured from the clock pin driven by ``BUFx2_ASAP7_75t_L``
+(run 3, and views run 1 for the early and late arrival at the register
+nearest the mean). The port budgets of the interface description count from
+the mean arrival, so a top register that launches into the block sees its
+budget move later by the insertion delay. A top that balances its own
+registers to the block's must take these arrivals, not those of an earlier
+stage of the layout.
 
 Hold inside the block is signed off with at least +10 ps at FF in both modes
-(+14.3 ps in sign-off run 2), which leaves room for flat timing at the top
-with one set of RC rules and the SRAMs' typical views.
+(+14.3 ps in run 3). That margin is kept for flat timing at the chip, which
+reads hold inside a block a few ps worse than the block alone. The top must
+not spend it, for example by clocking the block later than the tree that the
+views were written with, or by timing the block's inputs against a view
+without the margin that the views leave out (below).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, sampled by a port register with
+the data. It must be low for at least two consecutive cycles, with the clock
+running. A slot or request word sampled with ``rst_n`` low is dropped, and
+one sampled at the first edge with ``rst_n`` high is accepted. ``out_valid``
+and ``cfg_out_valid`` are low after the edge that follows the first edge
+sampling ``rst_n`` low, and stay low until new traffic produces output.
+Reset clears every control register, the windows and the coefficient banks,
+but not the SRAMs. The block has no reset synchronizer: ``rst_n`` is timed
+as a synchronous input with a 500 ps budget, so the top must deliver it
+from a register on ``clk``.
+
+Scan
+----
+
+Scan shift runs at 100 MHz on ``clk`` with ``scan_en`` high, which also
+holds every clock gate open. Every flop is on one of eight chains, from
+``scan_in[i]`` to ``scan_out[i]``. The flops have an inverting output, so the
+bit at ``scan_out`` is the complement of the one shifted in wherever the
+chain holds an odd number of them.
+
+====== ====== ============
+chain   flops  inverting
+====== ====== ============
+0 to 3  1,147  yes
+4       1,146  no
+5 to 7  1,147  yes
+====== ====== ============
+
+``scan_chains.txt`` lists the flops of each chain in shift order, with
+whether each one holds the complement of the bit shifted in. The chains are
+stitched along the clock tree, so consecutive flops mostly share a leaf. The
+chains have no lockup latches, since there is one clock. A top that
+concatenates chains of several instances must time the links between them
+for hold, because the instances' trees are not balanced to each other.
+
+Power
+-----
+
+The workload run of the testbench (``test=workload``, 12,969 ns at the
+signed-off period) gives, for one instance, the power of run 3 at TT and
+that of the power and drop run at SS recorded with it:
+
+====== ========== ====================== ============
+corner  total      SRAMs (estimate)       leakage
+====== ========== ====================== ============
+TT      78.6 mW    45.0 mW                0.71 mW
+SS      73.2 mW    45.0 mW                1.23 mW
+====== ========== ====================== ============
+
+The SRAM share is an estimate: the SRAMs have a typical view only, whose
+power is the same at every corner, and the sign-off adds 4 mW for each of
+the five macros on top of it. The 32 instances take about 2.3 W at SS.
+
+Timing views
+------------
+
+Each view was written in a session that loads its corner alone, from the
+final database with the hand-off parasitics and the functional SDC without
+its input drivers, so that the top's drivers are not counted twice. The
+views model functional mode, with ``scan_en`` held low.
+
+The setup and hold arcs carry the block's 5% on-chip variation derates. The
+clock-to-output arcs carry none, so the top must apply its usual
+``-cell_delay`` derates to the block's arcs as to any cell. Views run 1 timed
+each view inside a wrapper with the block's own budgets and compared every
+port with flat timing of the layout that the sign-off read:
+
+============== ======================================================
+ports           view against flat timing
+============== ======================================================
+inputs          setup up to 5.8 ps better, hold up to 6.5 ps better
+outputs         setup 1.4 to 20.7 ps worse, hold up to 0.6 ps better
+============== ======================================================
+
+A top that times the block through the views must therefore keep 7 ps of
+hold margin at the block's inputs (6.5 ps, on ``scan_in``, at SS). The views
+read the outputs pessimistically because flat timing credits the clock path
+that a launching register shares with the register the budgets count from.
+``make check-views`` fails where any slack reads more than 8 ps better
+through a view.
+
+The views leave out:
+
+* the SRAMs' own corners, since the SRAMs have a typical view only, which
+  the block times with a 10% derate at every corner,
+* the insertion delay as a separate figure, since every arc carries it,
+* crosstalk, which neither the views nor the sign-off models,
+* scan shift mode,
+* the outline, since the view's area is the cell area (9,299 um2), and
+  power, which is given above.
 
 Constraints for the top
 -----------------------
 
-The block's own budgets are those of the interface description (input delay
-400 ps for symbols, 500 ps for hold and reset, 550 ps for configuration;
-output delay 450 ps for symbols and 550 ps for configuration, all at
-1.0 GHz). The top must deliver its inputs and take its outputs within the
-rest of the period. In mode ``shift`` every port has 4.0 ns of the 10 ns
-period outside the block.
+The block's own budgets are those of the interface description: input
+delay 400 ps for symbols, 500 ps for hold and reset and 550 ps for
+configuration, output delay 450 ps for symbols and 550 ps for
+configuration, all at 1.0 GHz and counted from the mean clock arrival. The
+top must deliver its inputs and take its outputs within the rest of the
+period. In mode ``shift`` every port has 4.0 ns of the 10 ns period outside
+the block. ``nlc.sdc`` sources the sign-off installation's helper for the
+mean clock arrival, so a top that reads it needs that helper, or the
+reference register of each corner from the table above.
