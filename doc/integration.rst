@@ -5,9 +5,9 @@ The NLC block is a flat hard macro with one clock, a synchronous reset and
 eight scan chains. The chip places 32 instances of it along the symbol
 spine. These notes give what the chip team needs to place, supply, time and
 test each instance. Function and ports are given in the specification and
-the interface description. Figures name the run that measured them: sign-off
-run 3 is the release run of ``runs/release-1.0.rst``, views run 1 is
-``runs/views-1.rst``.
+the interface description. Figures name the run that measured them: the
+release run and the power and drop run at SS are recorded in
+``runs/release-1.0.rst``, views run 1 in ``runs/views-1.rst``.
 
 Views
 -----
@@ -48,23 +48,23 @@ pins are on M4 at the west edge, each 0.084 um deep and 0.024 um high,
 inputs on the north half and outputs on the south half. From north to
 south:
 
-=================== ======= ================= =================================
-pins                 count   centres (um)      note
-=================== ======= ================= =================================
-``in_sym``           128     197.340 to 119.388  bit 0 at the north end
+=================== ======= ==================== ========================
+pins                 count   centres (um)         note
+=================== ======= ==================== ========================
+``in_sym``           128     197.340 to 119.388   bit 0 at the north end
 ``in_valid``,        3       118.764 to 117.564
 ``in_frame``,
 ``in_hold``
-``cfg_in_*``         19      116.940 to 105.900  data bit 0 first
+``cfg_in_*``         19      116.940 to 105.900   data bit 0 first
 ``rst_n``            1       105.276
 ``clk``              1       104.652
 ``scan_en``          1       104.028
-``scan_in``          8       103.404 to 99.132   chain 0 first
-``scan_out``         8       98.508 to 94.092    chain 0 first
+``scan_in``          8       103.404 to 99.132    chain 0 first
+``scan_out``         8       98.508 to 94.092     chain 0 first
 ``cfg_out_*``        19      93.420 to 82.044
 ``out_valid``        1       81.420
-``out_sym``          128     80.748 to 0.300     bit 0 at the north end
-=================== ======= ================= =================================
+``out_sym``          128     80.748 to 0.300      bit 0 at the north end
+=================== ======= ==================== ========================
 
 ``pin_order.txt`` gives the exact place of every pin. Signals use M1 to M7
 only. The abstract obstructs M1 to M7 over the whole die, pins included, as
@@ -101,11 +101,11 @@ each SRAM, is:
 ====== ============================ ============================
 corner  VDD                          VSS
 ====== ============================ ============================
-TT      6.18 mV, 0.88% (run 3)       5.84 mV, 0.83% (run 3)
+TT      6.18 mV, 0.88% (release)     5.84 mV, 0.83% (release)
 SS      6.86 mV, 1.09% (SS run)      6.49 mV, 1.03% (SS run)
 ====== ============================ ============================
 
-The SS figures come from the power and drop run at SS recorded with run 3.
+The SS figures come from the power and drop run at SS.
 The worst point is at the coefficient SRAM on both nets. The limit of 3% per
 rail holds for the whole path from the bumps to the cells, so the chip grid
 must keep its own drop at the block's feed points within 3% less the
@@ -119,16 +119,16 @@ clock pins are hung on the register tree. Every timing arc of the views
 counts from the clock pin, so it carries the insertion delay to the
 registers:
 
-====== ===================== ========================= =====================
-corner  mean clock arrival    register nearest the mean  port register offset
-====== ===================== ========================= =====================
-SS      217.3 ps              200.0 to 234.5 ps          4.6 ps at most
-TT      160.1 ps              148.0 to 172.0 ps          6.8 ps at most
-FF      128.1 ps              118.4 to 137.6 ps          8.6 ps at most
-====== ===================== ========================= =====================
+======= ==================== =========================== ======================
+corner  mean clock arrival   register nearest the mean   port register offset
+======= ==================== =========================== ======================
+SS      217.3 ps             200.0 to 234.5 ps           4.6 ps at most
+TT      160.1 ps             148.0 to 172.0 ps           6.8 ps at most
+FF      128.1 ps             118.4 to 137.6 ps           8.6 ps at most
+======= ==================== =========================== ======================
 
 The arrivals are measured from the clock pin driven by ``BUFx2_ASAP7_75t_L``
-(run 3, and views run 1 for the early and late arrival at the register
+(release run, and views run 1 for the early and late arrival at the register
 nearest the mean). The port budgets of the interface description count from
 the mean arrival, so a top register that launches into the block sees its
 budget move later by the insertion delay. A top that balances its own
@@ -136,7 +136,7 @@ registers to the block's must take these arrivals, not those of an earlier
 stage of the layout.
 
 Hold inside the block is signed off with at least +10 ps at FF in both modes
-(+14.3 ps in run 3). That margin is kept for flat timing at the chip, which
+(+14.3 ps in the release run). That margin is kept for flat timing at the chip, which
 reads hold inside a block a few ps worse than the block alone. The top must
 not spend it, for example by clocking the block later than the tree that the
 views were written with, or by timing the block's inputs against a view
@@ -184,7 +184,7 @@ Power
 -----
 
 The workload run of the testbench (``test=workload``, 12,969 ns at the
-signed-off period) gives, for one instance, the power of run 3 at TT and
+signed-off period) gives, for one instance, the power of the release run at TT and
 that of the power and drop run at SS recorded with it:
 
 ====== ========== ====================== ============

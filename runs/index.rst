@@ -27,3 +27,16 @@ so it has no slack of its own. Run 4 was stopped at the clock tree stage
 because port registers lay 43 ps from the mean clock arrival. The
 floorplan-units run rebuilt the layout of run 5 up to global route on 3
 threads.
+
+Sign-off and hand-off runs
+--------------------------
+
+=====================================  ====================================================
+run                                    result
+=====================================  ====================================================
+:doc:`synthesis-groups`                cell counts at ``GROUPS`` = 1, 2 and 3
+:doc:`signoff-1`                       first whole sign-off of the routed layout
+:doc:`signoff-2`                       ``SIGNOFF PASS`` on the layout of run 7
+:doc:`views-1`                         timing views within 8 ps of flat timing
+:doc:`release-1.0`                     release 1.0, ``SIGNOFF PASS`` with the release bars
+=====================================  ====================================================
