@@ -1,5 +1,18 @@
 SHELL := /bin/bash
+
+# speed grade
+# Release 1.0 builds into build/ with the settings below. GRADE=1g2 builds the
+# 1.2 GHz grade into a folder of its own, with the constraints and settings of
+# flow/grades/1g2.mk, from the same RTL and scripts.
+GRADE ?=
 BUILD := build
+SDC_FUNC := constraints/nlc_func.sdc
+SIGNOFF_NAME := nlc
+VIEWS_FOLDER := views
+ifneq ($(GRADE),)
+include flow/grades/$(GRADE).mk
+endif
+
 THREADS ?= 8
 override THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 GROUPS_SWEEP := 1 2 3
@@ -8,12 +21,11 @@ design_key = $(shell python3 -c 'import json; value = json.load(open("design.jso
 TOP := $(or $(call design_key,top),nlc)
 RTL := $(call design_key,files)
 PACKAGE := rtl/nlc_pkg.sv
-SDC_FUNC := constraints/nlc_func.sdc
 SDC_SHIFT := constraints/nlc_shift.sdc
 
 SYNTH := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH)/$(TOP).v
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 include tools/tools.mk
 
@@ -150,7 +162,7 @@ feed-points: $(LAYOUT)/6_final.odb
 # command fails, and any failure fails the target.
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) handoff feed-points
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nlc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory views-signoff || status=1; \

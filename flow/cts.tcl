@@ -175,10 +175,11 @@ report_slacks tree
 report_clock_offsets tree
 
 # setup and hold at both corners in both modes
-# Hold is repaired to 15 ps so that sign-off reads at least 10 ps at the
-# fast corner. With the chains stitched by leaf this takes about 3,800
-# buffers here, against 6,800 with the chains stitched by location.
-repair_timing -setup_margin 10 -hold_margin 15
+# Hold is repaired to the margin of timing.tcl so that sign-off reads at
+# least 10 ps at the fast corner. At 15 ps and with the chains stitched by
+# leaf this takes about 3,800 buffers here, against 6,800 with the chains
+# stitched by location.
+repair_timing -setup_margin 10 -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

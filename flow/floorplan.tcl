@@ -42,6 +42,9 @@ set core_margin 1.08
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {(sqrt($core_margin ** 2 + 2 * $core_area) - $core_margin) / 2}]
 set core_width [expr {0.27 * round($core_width / 0.27)}]
+if {[info exists ::env(DIE_WIDTH)]} {
+    set core_width [expr {$::env(DIE_WIDTH) - 2 * $core_margin}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {2 * $die_width}]
 set core_box [list $core_margin $core_margin \

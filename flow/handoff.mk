@@ -63,10 +63,10 @@ handoff: $(HANDOFF_VIEWS)
 
 # committed copies of the views that chip integration reads first
 # The sign-off's rebuilt check compares them with the views just built.
-COMMITTED_VIEWS := $(addprefix views/,nlc.lef nlc_SS.lib nlc_TT.lib nlc_FF.lib pin_order.txt)
+COMMITTED_VIEWS := $(addprefix $(VIEWS_FOLDER)/,nlc.lef nlc_SS.lib nlc_TT.lib nlc_FF.lib pin_order.txt)
 
 .PHONY: commit-views
 
 commit-views: handoff
-	mkdir -p views
-	cp $(addprefix $(HANDOFF)/,$(notdir $(COMMITTED_VIEWS))) views/
+	mkdir -p $(VIEWS_FOLDER)
+	cp $(addprefix $(HANDOFF)/,$(notdir $(COMMITTED_VIEWS))) $(VIEWS_FOLDER)/

@@ -2,15 +2,19 @@ LAYOUT := $(BUILD)/layout
 LAYOUT_THREADS := $(shell threads=$(THREADS); echo $$((threads < 8 ? threads : 8)))
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT) \
 	NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) \
-	SHIFT_SDC_FILE=$(SDC_SHIFT) LAYOUT_PROCS=$(LAYOUT_PROCS)
+	SHIFT_SDC_FILE=$(SDC_SHIFT) LAYOUT_PROCS=$(LAYOUT_PROCS) $(GRADE_LAYOUT_ENV)
 
-.PHONY: floorplan place check-floorplan early-place placement-picture layout-picture cts grt route final gds
+# A grade's own settings reach the layout scripts as variables of the
+# environment, and count in the digest of every stage.
+LAYOUT_SETTINGS := $(LAYOUT_VERSION)$(if $(GRADE_LAYOUT_ENV), $(GRADE_LAYOUT_ENV))
+
+.PHONY: survey floorplan place check-floorplan early-place placement-picture layout-picture cts grt route final gds
 
 # floorplan, pins and power grid
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 
 $(LAYOUT)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$(call digest,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION)))
+	$(call stamp,$(call digest,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS)))
 
 $(LAYOUT)/2_floorplan.odb: $(LAYOUT)/floorplan.sha
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/floorplan.tcl > $(LAYOUT)/2_floorplan.log 2>&1 \
@@ -23,7 +27,7 @@ floorplan: $(LAYOUT)/2_floorplan.odb
 PLACE_INPUTS := $(LAYOUT)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(SDC_FUNC)
 
 $(LAYOUT)/place.sha: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(call digest,$(PLACE_INPUTS),$(LAYOUT_VERSION)))
+	$(call stamp,$(call digest,$(PLACE_INPUTS),$(LAYOUT_SETTINGS)))
 
 $(LAYOUT)/3_place.odb: $(LAYOUT)/place.sha
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/place.tcl > $(LAYOUT)/3_place.log 2>&1 \
@@ -38,7 +42,7 @@ place: $(LAYOUT)/3_place.odb
 CTS_INPUTS := $(LAYOUT)/3_place.odb flow/cts.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/cts.sha: $(CTS_INPUTS) FORCE
-	$(call stamp,$(call digest,$(CTS_INPUTS),$(LAYOUT_VERSION)))
+	$(call stamp,$(call digest,$(CTS_INPUTS),$(LAYOUT_SETTINGS)))
 
 $(LAYOUT)/4_cts.odb: $(LAYOUT)/cts.sha
 	@start=$$(date +%s); \
@@ -55,7 +59,7 @@ cts: $(LAYOUT)/4_cts.odb
 GRT_INPUTS := $(LAYOUT)/4_cts.odb flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/grt.sha: $(GRT_INPUTS) FORCE
-	$(call stamp,$(call digest,$(GRT_INPUTS),$(LAYOUT_VERSION)))
+	$(call stamp,$(call digest,$(GRT_INPUTS),$(LAYOUT_SETTINGS)))
 
 $(LAYOUT)/5_1_grt.odb: $(LAYOUT)/grt.sha
 	@start=$$(date +%s); \
@@ -72,7 +76,7 @@ grt: $(LAYOUT)/5_1_grt.odb
 ROUTE_INPUTS := $(LAYOUT)/5_1_grt.odb flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/route.sha: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(call digest,$(ROUTE_INPUTS),$(LAYOUT_VERSION)))
+	$(call stamp,$(call digest,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS)))
 
 $(LAYOUT)/5_2_route.odb: $(LAYOUT)/route.sha
 	@start=$$(date +%s); \
@@ -89,7 +93,7 @@ route: $(LAYOUT)/5_2_route.odb
 FINAL_INPUTS := $(LAYOUT)/5_2_route.odb flow/finish.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/final.sha: $(FINAL_INPUTS) FORCE
-	$(call stamp,$(call digest,$(FINAL_INPUTS),$(LAYOUT_VERSION)))
+	$(call stamp,$(call digest,$(FINAL_INPUTS),$(LAYOUT_SETTINGS)))
 
 $(LAYOUT)/6_final.odb: $(LAYOUT)/final.sha
 	@start=$$(date +%s); \
@@ -118,6 +122,24 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/gds.py
 	@grep '^gds:' $(LAYOUT)/6_final_gds.log
 
 gds: $(LAYOUT)/6_final.gds
+
+# setup survey of a final layout
+# Every endpoint below SURVEY_SLACK_PS at the slow corner, on the sign-off's
+# parasitics, with a summary by unit and kind of path. The survey builds
+# nothing, so that SURVEY_DATABASE can name the layout of release 1.0 while
+# GRADE=1g2 gives the grade's clock.
+SURVEY_DATABASE ?= $(LAYOUT)/6_final.odb
+SURVEY_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+SURVEY_SLACK_PS ?= 0
+SURVEY_OUT ?= $(LAYOUT)/survey.txt
+
+survey:
+	@for file in $(SURVEY_DATABASE) $(SURVEY_SPEF); do \
+		[ -f $$file ] || { echo "survey: no $$file"; exit 1; }; done
+	SURVEY_DATABASE=$(SURVEY_DATABASE) SURVEY_SPEF=$(SURVEY_SPEF) SURVEY_SLACK_PS=$(SURVEY_SLACK_PS) \
+		SURVEY_OUT=$(SURVEY_OUT) $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/path_survey.tcl > $(SURVEY_OUT:.txt=.log) 2>&1 \
+		|| { tail -20 $(SURVEY_OUT:.txt=.log); exit 1; }
+	python3 scripts/path_survey.py $(SURVEY_OUT)
 
 # floorplan and scan check of the placed design
 check-floorplan: $(LAYOUT)/3_place.odb

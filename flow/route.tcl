@@ -35,7 +35,7 @@ if {$stage eq "global"} {
     # repair on the global routes
     global_route -start_incremental
     repair_design
-    repair_timing -setup_margin 5 -hold_margin 15
+    repair_timing -setup_margin 5 -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
     check_placement -verbose
@@ -62,7 +62,7 @@ if {$stage eq "global"} {
         -output_drc $results/5_2_route_drc.rpt -verbose 1
 
     # repair on extracted wires
-    repair_extracted_timing $platform/rcx_patterns.rules 5 15
+    repair_extracted_timing $platform/rcx_patterns.rules 5 $hold_margin
 
     # checks of the final wires
     check_routed_rules $results/5_2_route_drc.rpt

@@ -24,6 +24,14 @@ foreach file $macro_libs {
     read_liberty $file
 }
 
+# hold repair margin
+# Release 1.0 repairs hold to 15 ps against the +10 ps target at the fast
+# corner. A grade can set its own margin in HOLD_MARGIN, in ps.
+set hold_margin 15
+if {[info exists ::env(HOLD_MARGIN)]} {
+    set hold_margin $::env(HOLD_MARGIN)
+}
+
 # modes and scenes
 # Shift mode is timed beside the functional one, because its short scan
 # paths need hold repair of their own.
