@@ -140,11 +140,21 @@ queue-proof:
 		|| { tail -20 $(BUILD)/formal-queue.log; exit 1; }
 	@grep 'DONE' $(BUILD)/formal-queue.log
 
+# a grade's constraints and design file against those of release 1.0
+.PHONY: check-grade
+check-grade:
+	$(if $(GRADE),,$(error check-grade needs a GRADE))
+	python3 scripts/check_grade.py --base-sdc constraints/nlc_func.sdc --grade-sdc $(SDC_FUNC) \
+		--base-design design.json --grade-design $(GRADE_DESIGN) --period-ps $(GRADE_PERIOD_PS)
+
 # continuous integration
+# Release 1.0 first, then each grade through placement.
+GRADES := 1g2
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: equiv early-synth queue-proof
+ci: equiv early-synth $(if $(GRADE),check-grade,queue-proof)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+	$(if $(GRADE),,for grade in $(GRADES); do $(MAKE) --no-print-directory ci GRADE=$$grade || exit 1; done)
 
 # sign-off from a clean checkout
 # The feed points in the sign-off configuration are a copy of what the
@@ -163,6 +173,7 @@ feed-points: $(LAYOUT)/6_final.odb
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) handoff feed-points
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(if $(GRADE),$(MAKE) --no-print-directory check-grade || status=1;) \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory views-signoff || status=1; \

@@ -53,8 +53,15 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set starting [expr {100 * $starting_area / $core_area}]
-result [expr {abs($starting - 46.0) <= 0.5}] starting_utilization \
-    [format "%.2f%% of the core, target 46%%" $starting]
+if {[info exists ::env(DIE_WIDTH)]} {
+    # a faster grade keeps the outline of release 1.0 and starts fuller
+    result [expr {abs($die_width - 98.82) < 0.001 && abs($die_height - 197.64) < 0.001}] die_outline \
+        [format "%.3f x %.3f um, frozen at 98.820 x 197.640 um" $die_width $die_height]
+    puts [format "note starting_utilization: %.2f%% of the core in the outline of release 1.0" $starting]
+} else {
+    result [expr {abs($starting - 46.0) <= 0.5}] starting_utilization \
+        [format "%.2f%% of the core, target 46%%" $starting]
+}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {

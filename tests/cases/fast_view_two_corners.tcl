@@ -15,8 +15,8 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 
 read_db $::env(FAULT_INPUT)
-read_spef build/handoff/nlc.spef
+read_spef $::env(FAULT_HANDOFF)/nlc.spef
 set ::clock_tree_built 1
-read_sdc build/handoff/nlc_func_view.sdc
+read_sdc $::env(FAULT_HANDOFF)/nlc_func_view.sdc
 write_timing_model -library_name nlc_FF $::env(FAULT_OUTPUT)
 puts "fault: fast view written with the slow delays"
