@@ -142,10 +142,12 @@ queue-proof:
 
 # a grade's constraints and design file against those of release 1.0
 .PHONY: check-grade
-check-grade:
+# and its pins against the pin order committed for release 1.0
+check-grade: $(BUILD)/handoff/pin_order.txt
 	$(if $(GRADE),,$(error check-grade needs a GRADE))
-	python3 scripts/check_grade.py --base-sdc constraints/nlc_func.sdc --grade-sdc $(SDC_FUNC) \
-		--base-design design.json --grade-design $(GRADE_DESIGN) --period-ps $(GRADE_PERIOD_PS)
+	@python3 scripts/check_grade.py --base-sdc constraints/nlc_func.sdc --grade-sdc $(SDC_FUNC) \
+		--base-design design.json --grade-design $(GRADE_DESIGN) --period-ps $(GRADE_PERIOD_PS) \
+		--base-pins views/pin_order.txt --grade-pins $<
 
 # continuous integration
 # Release 1.0 first, then each grade through placement.

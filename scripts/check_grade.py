@@ -2,8 +2,9 @@
 """A grade's constraints and design file against those of release 1.0.
 
 The grade's functional SDC must equal release 1.0's in every command but the
-clock's period, and its design file must equal release 1.0's but for the
-clock and the SDC it names.
+clock's period, its design file must equal release 1.0's but for the clock
+and the SDC it names, and its pins must stand where release 1.0's stand, so
+that a chip floorplan takes either grade.
 """
 import argparse
 import json
@@ -27,6 +28,8 @@ def main():
     parser.add_argument("--base-design", required=True)
     parser.add_argument("--grade-design", required=True)
     parser.add_argument("--period-ps", type=float, required=True)
+    parser.add_argument("--base-pins", required=True)
+    parser.add_argument("--grade-pins", required=True)
     args = parser.parse_args()
     faults = []
 
@@ -67,12 +70,19 @@ def main():
     if base_flow != grade_flow:
         faults.append(f"{args.grade_design} differs from {args.base_design} in 'flow'")
 
+    base_pins = commands(args.base_pins)
+    grade_pins = commands(args.grade_pins)
+    if not base_pins or base_pins != grade_pins:
+        moved = [pin for pin in grade_pins if pin not in base_pins]
+        faults.append(f"{args.grade_pins} differs from {args.base_pins}: {len(moved)} of "
+                      f"{len(grade_pins)} lines, first {moved[:1]}")
+
     if faults:
         for fault in faults:
             print(f"FAIL grade files: {fault}")
         return 1
     print(f"PASS grade files: {args.grade_sdc} and {args.grade_design} differ from release 1.0's "
-          f"only in the clock of {args.period_ps:g} ps")
+          f"only in the clock of {args.period_ps:g} ps, and the {len(grade_pins) - 1} pins stand as in release 1.0")
     return 0
 
 

@@ -83,19 +83,19 @@ name = "scan_chains_crossed"
 needs = ["build/1g2/layout/6_final.v"]
 build = "mkdir -p build/1g2/faults && python3 tests/cases/scan_chains_crossed.py build/1g2/layout/6_final.v build/1g2/faults/6_final.v && mv build/1g2/faults/6_final.v build/1g2/layout/6_final.v"
 command = "make -o build/1g2/layout/6_final.odb check-scan GRADE=1g2 THREADS=4"
-says = "FAIL scan shift:"
+says = "FAIL scan shift: chain 2 ends at scan_out[5]"
 
 [[fault]]
 name = "sideband_unreset_rtl"
 patch = "tests/cases/sideband_unreset.patch"
 command = "make check-reset-x GRADE=1g2 THREADS=4"
-says = "FAIL reset x rtl:"
+says = "FAIL reset x rtl: 91 unknown control outputs over 129 edges, first out_valid"
 
 [[fault]]
 name = "sideband_index_unreset_synthesis"
 patch = "tests/cases/sideband_index_unreset.patch"
 command = "make check-reset-x-synthesis GRADE=1g2 THREADS=4"
-says = "FAIL reset x synthesis:"
+says = "FAIL reset x synthesis: 91 unknown control outputs over 129 edges, first out_valid"
 
 [[fault]]
 name = "slvt_over_limit"
@@ -109,14 +109,14 @@ name = "pin_wrong_half"
 needs = ["build/1g2/layout/6_final.odb", "build/1g2/layout/2_floorplan.def"]
 build = "make -f tests/cases/faults.mk FAULT_BUILD=build/1g2 build/1g2/faults/pin_wrong_half.odb && mv build/1g2/faults/pin_wrong_half.odb build/1g2/layout/6_final.odb"
 command = "make -o build/1g2/layout/6_final.odb check-floorplan-final GRADE=1g2 THREADS=4"
-says = "out_valid at"
+says = "out_valid at 116.220 um is on the wrong side of the midline"
 
 [[fault]]
 name = "pin_overlap"
 needs = ["build/1g2/layout/6_final.odb", "build/1g2/layout/2_floorplan.def"]
 build = "make -f tests/cases/faults.mk FAULT_BUILD=build/1g2 build/1g2/faults/pin_overlap.odb && mv build/1g2/faults/pin_overlap.odb build/1g2/layout/6_final.odb"
 command = "make -o build/1g2/layout/6_final.odb check-floorplan-final GRADE=1g2 THREADS=4"
-says = "out_valid at"
+says = "out_valid at 82.032 um overlaps the pin above it"
 
 [[fault]]
 name = "straps_moved"
@@ -136,7 +136,7 @@ name = "lef_pin_moved"
 needs = ["build/1g2/layout/6_final.def"]
 build = "mkdir -p build/1g2/faults && python3 tests/cases/lef_pin_moved.py build/1g2/handoff/nlc.lef build/1g2/faults/nlc.lef && mv build/1g2/faults/nlc.lef build/1g2/handoff/nlc.lef"
 command = "make -s -o build/1g2/layout/6_final.odb -o build/1g2/layout/6_final.def -o build/1g2/handoff/nlc.lef -o build/1g2/handoff/nlc_SS.lib -o build/1g2/handoff/pin_order.txt check-lef GRADE=1g2 THREADS=4"
-says = "FAIL lef: pin out_valid is M4"
+says = "FAIL lef: pin out_valid is M4 (0.000 81.552 0.084 81.576) in the LEF and M4 (0.000 81.408 0.084 81.432) in the layout"
 
 # The fast view is written with the slow delays, as a session with several
 # corners loaded would write it. The view comparison must then find boundary
@@ -146,7 +146,7 @@ name = "fast_view_slow_delays"
 needs = ["build/1g2/layout/6_final.odb", "build/1g2/handoff/nlc.v", "build/1g2/handoff/nlc.spef"]
 build = "make -s -f tests/cases/faults.mk FAULT_BUILD=build/1g2 build/1g2/faults/fast_view_two_corners.lib && mv build/1g2/faults/fast_view_two_corners.lib build/1g2/handoff/nlc_FF.lib && rm -rf build/1g2/views"
 command = "make -s -o build/1g2/layout/6_final.odb -o build/1g2/layout/6_final.v -o build/1g2/layout/6_final.def -o build/1g2/handoff/nlc.spef -o build/1g2/handoff/nlc_FF.lib -o build/1g2/handoff/pin_order.txt check-views GRADE=1g2 THREADS=4"
-says = "FAIL views handoff FF:"
+says = "FAIL views handoff FF: 199 slacks read more than 8.0 ps better through the view, the most 145.1 ps (out_sym[63] hold)"
 
 # planted bugs, one for each bench check that was added after the first sign-off
 [[fault]]
