@@ -13,3 +13,17 @@ nlc,setup_slack_ns,0.076844
 nlc,synth_cells,43841
 nlc,timed_endpoints,38436
 nlc,wire_length_um,260393
+nlc_1g2,bench_latency_cycles,22
+nlc_1g2,bench_symbols_per_cycle,4
+nlc_1g2,cell_area_um2,8030.91
+nlc_1g2,core_area_um2,18895.1
+nlc_1g2,die_area_um2,19530.8
+nlc_1g2,excepted_endpoints,0
+nlc_1g2,exceptions,2
+nlc_1g2,hold_slack_ns,0.0123
+nlc_1g2,period_ns,0.833
+nlc_1g2,power_mw,90.3056
+nlc_1g2,setup_slack_ns,0.037718
+nlc_1g2,synth_cells,45051
+nlc_1g2,timed_endpoints,38436
+nlc_1g2,wire_length_um,256357

@@ -84,6 +84,12 @@ def main():
             sys.exit(f"{args.netlist}: hold buffer {name} has no input or output net")
 
     # chains start at a buffer whose input is not driven by a hold buffer
+    clock_of = {}
+    for net, members in loads.items():
+        for name, pin in members:
+            if pin == "CLK":
+                clock_of[name] = net
+    links = Counter()
     classes = Counter()
     buffers = Counter()
     units = Counter()
@@ -122,6 +128,9 @@ def main():
                 kinds.add("logic")
         if kinds == {"scan"}:
             kind = "scan inputs alone"
+            launch = clock_of.get(driver[0]) if driver else None
+            leaves = {clock_of.get(load) for load, pin in sinks}
+            links["same leaf" if leaves == {launch} else "other leaf"] += chain
         elif kinds == {"data"}:
             kind = "functional data inputs alone"
         elif kinds == {"scan", "data"}:
@@ -144,6 +153,9 @@ def main():
     print("by the pins they end at:")
     for kind, number in buffers.most_common():
         print(f"  {number:6d} buffers in {classes[kind]:5d} chains  {kind}")
+    print("buffers on scan inputs alone, by the clock of the two flops of the link:")
+    for name, number in links.most_common():
+        print(f"  {number:6d}  {name}")
     print("buffers on functional data inputs, by the unit of the register:")
     for name, number in units.most_common():
         print(f"  {number:6d}  {name}")
