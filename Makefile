@@ -140,21 +140,31 @@ queue-proof:
 		|| { tail -20 $(BUILD)/formal-queue.log; exit 1; }
 	@grep 'DONE' $(BUILD)/formal-queue.log
 
-# a grade's constraints and design file against those of release 1.0
-.PHONY: check-grade
-# and its pins against the pin order committed for release 1.0
+# a grade's constraints and design file against those of release 1.0,
+# and its pins against the pin order committed for release 1.0: those of
+# the final layout in make signoff, those of the placement in CI
+GRADE_CHECK = python3 scripts/check_grade.py --base-sdc constraints/nlc_func.sdc --grade-sdc $(SDC_FUNC) \
+	--base-design design.json --grade-design $(GRADE_DESIGN) --period-ps $(GRADE_PERIOD_PS) \
+	--base-pins views/pin_order.txt --grade-pins $(1)
+
+.PHONY: check-grade check-grade-placed
 check-grade: $(BUILD)/handoff/pin_order.txt
 	$(if $(GRADE),,$(error check-grade needs a GRADE))
-	@python3 scripts/check_grade.py --base-sdc constraints/nlc_func.sdc --grade-sdc $(SDC_FUNC) \
-		--base-design design.json --grade-design $(GRADE_DESIGN) --period-ps $(GRADE_PERIOD_PS) \
-		--base-pins views/pin_order.txt --grade-pins $<
+	@$(call GRADE_CHECK,$<)
+
+$(LAYOUT)/3_place_pins.txt: $(LAYOUT)/3_place.def scripts/pin_order.py
+	python3 scripts/pin_order.py $< > $@
+
+check-grade-placed: $(LAYOUT)/3_place_pins.txt
+	$(if $(GRADE),,$(error check-grade-placed needs a GRADE))
+	@$(call GRADE_CHECK,$<)
 
 # continuous integration
 # Release 1.0 first, then each grade through placement.
 GRADES := 1g2
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: equiv early-synth $(if $(GRADE),check-grade,queue-proof)
+ci: equiv early-synth $(if $(GRADE),check-grade-placed,queue-proof)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	$(if $(GRADE),,for grade in $(GRADES); do $(MAKE) --no-print-directory ci GRADE=$$grade || exit 1; done)
 

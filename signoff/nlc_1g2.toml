@@ -165,5 +165,5 @@ fails = "bench"
 [[fault]]
 name = "grade_budget_moved"
 patch = "tests/cases/grade_budget_moved.patch"
-command = "make -s check-grade GRADE=1g2"
+command = "make -s -o build/1g2/handoff/pin_order.txt check-grade GRADE=1g2"
 says = "FAIL grade files: command 14 differs"
