@@ -180,3 +180,13 @@ Hand-off review
      - medium
      - No change to the views. The integration notes ask the top to derate the block's delay arcs as any cell's, and to keep 7 ps of hold margin at the block's inputs.
      - views run 1; the integration notes, timing views
+   * - G1
+     - The 1.2 GHz grade's larger netlist would widen the outline, since the floorplan sizes the die from the cell area, and a chip floorplan could then not take either grade.
+     - high
+     - The grade sets the die width of release 1.0. The floorplan check holds a grade to the frozen outline, and the grade's pin order is held to release 1.0's.
+     - grade run 2; ``make check-floorplan GRADE=1g2`` and ``make check-grade``; sign-off fault ``grade_budget_moved``
+   * - G2
+     - Hold was repaired to 15 ps against a +10 ps target, which cost about 2,200 buffers in the grade, most of them on scan links within one leaf.
+     - medium
+     - The grade repairs hold to 12 ps, with the margin derived in the specification, and counts its hold buffers by cause.
+     - grade run 3; sign-off hold goals of ``signoff/nlc_1g2.toml``

@@ -248,3 +248,55 @@ period. In mode ``shift`` every port has 4.0 ns of the 10 ns period outside
 the block. ``nlc.sdc`` sources the sign-off installation's helper for the
 mean clock arrival, so a top that reads it needs that helper, or the
 reference register of each corner from the table above.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is the same RTL synthesized and laid out for a period of
+833 ps at SS, in the same outline, with the same pins, pin order, supply
+straps and feed points. Everything above holds for it except the figures of
+this section, the scan chain that does not invert, and the budgets, which
+keep their absolute values and so leave the top 433 ps of the period for
+symbols in, 383 ps for symbols out and 283 ps for configuration. ``make
+handoff GRADE=1g2`` builds its views into ``build/1g2/handoff``, and the
+abstract, the timing views and the pin order are committed in
+``views/1g2/``. The functional SDC is ``constraints/nlc_1g2_func.sdc``, and
+``make check-grade`` holds it and the grade's pin order to those of release
+1.0. Figures come from the grade's sign-off run, and those at SS from its
+power and drop run at SS, both recorded in ``runs/release-1.1.rst``.
+
+======= ==================== =========================== ======================
+corner  mean clock arrival   register nearest the mean   port register offset
+======= ==================== =========================== ======================
+SS      215.8 ps             198.3 to 233.4 ps           9.6 ps at most,
+TT      158.4 ps             146.7 to 170.1 ps           over the three corners
+FF      126.3 ps             116.6 to 135.9 ps
+======= ==================== =========================== ======================
+
+Hold inside the block is signed off with +12.3 ps at FF in both modes, and
+the top must keep that margin as for release 1.0. Through the grade's views
+the inputs read up to 5.7 ps better in setup and up to 3.3 ps better in hold
+than flat timing, and the outputs up to 18.9 ps worse, so a top that times
+the grade through its views must keep 4 ps of hold margin at the block's
+inputs.
+
+Scan has the eight chains of release 1.0, with chain 2 of 1,146 flops the
+one that does not invert, and the other seven of 1,147 flops inverting.
+
+======================== ====================== ======================
+figure                    TT                     SS
+======================== ====================== ======================
+power, one instance       90.3 mW                84.1 mW
+SRAMs (estimate)          49.8 mW                49.8 mW
+leakage                   0.76 mW                1.51 mW
+IR drop, VDD              6.66 mV, 0.95%         7.40 mV, 1.17%
+IR drop, VSS              6.30 mV, 0.90%         7.00 mV, 1.11%
+======================== ====================== ======================
+
+The power is that of the workload run at 833 ps. The SRAM share is an
+estimate, as for release 1.0. SLVT cells are 10.44% of the standard cells
+(5,277 of 50,559, ``make check-slvt GRADE=1g2``), against 0.91% in release
+1.0 and a limit of 35% for the chip's leakage budget. Leakage is 7% higher
+at TT than that of release 1.0 (0.71 mW) and 23% higher at SS (1.23 mW).
+The 32 instances take about 2.7 W at SS. The drop leaves the chip grid
+1.8% of the supply at SS, against 1.9% for release 1.0.

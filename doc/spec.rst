@@ -372,6 +372,13 @@ SRAMs' typical views, and flat timing reads hold inside a block 4 to 6 ps
 worse than the block timed alone. The layout repairs hold to 15 ps, because
 the flow's extraction has read up to 1 ps more hold slack than sign-off's.
 
+A 1.2 GHz grade of the block runs mode ``func`` at 833 ps, with every other
+figure of this section and the same absolute port budgets. It is the same
+RTL, synthesized for its own period and laid out in the same outline with
+the same pins, and its layout repairs hold to 12 ps, which is the +10 ps
+target plus the 0.8 ps by which sign-off read below the flow on its first
+routed layout and 1.2 ps of spread between runs.
+
 Clock gates are ASAP7 ``ICGx*`` cells behind a wrapper, one for each register
 group of a stage in a band slice, with the test enable on ``scan_en``. The
 SRAM clock pins are not gated. The deskew SRAMs' ``wen_in`` and ``ren_in``

@@ -22,6 +22,21 @@ run                                    stage       WNS    TNS  hold WNS   overfl
 :doc:`floorplan-units`                 grt         +58.9  0    +7.0       0         n/a  9,320       1.4 min
 =====================================  ==========  =====  ===  =========  ========  ===  ==========  ========
 
+The runs of the 1.2 GHz grade build into ``build/1g2`` with ``GRADE=1g2``
+and time against 833 ps:
+
+=========================================  ==========  =====  =======  =========  ========  ===  ==========  ========
+run                                        stage       WNS    TNS      hold WNS   overflow  DRC  area (um2)  time
+=========================================  ==========  =====  =======  =========  ========  ===  ==========  ========
+:doc:`grade-1g2-1-released-layout`         sign-off    -90.2  -22,420  +14.3      n/a       n/a  9,434       2.1 min
+:doc:`grade-1g2-2-synthesis`               GDS         +29.9  0        +15.0      0         0    9,590       1.4 min
+:doc:`grade-1g2-3-hold-margin`             GDS         +29.7  0        +12.8      0         0    9,428       1.6 min
+=========================================  ==========  =====  =======  =========  ========  ===  ==========  ========
+
+Grade run 1 is the layout of release 1.0 timed by the sign-off against the
+grade's clock, so its slacks are sign-off figures and its time is that of
+the sign-off's slack check.
+
 Run 1 compared ways of hanging the SRAM clock pins before timing repair,
 so it has no slack of its own. Run 4 was stopped at the clock tree stage
 because port registers lay 43 ps from the mean clock arrival. The
@@ -39,4 +54,5 @@ run                                    result
 :doc:`signoff-2`                       ``SIGNOFF PASS`` on the layout of run 7
 :doc:`views-1`                         timing views within 8 ps of flat timing
 :doc:`release-1.0`                     release 1.0, ``SIGNOFF PASS`` with the release bars
+:doc:`release-1.1`                     release 1.1, both grades ``SIGNOFF PASS`` with the release bars
 =====================================  ====================================================
