@@ -159,11 +159,13 @@ placement-picture: $(LAYOUT)/3_place.def
 	pngquant --force --output doc/placement.png 16 $(LAYOUT)/placement.png
 
 # routed picture, also on request
+LAYOUT_PICTURE ?= doc/layout.png
+
 layout-picture: $(LAYOUT)/6_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/$(LAYOUT)/layout.png PICTURE_DEF=$(CURDIR)/$< $(LAYOUT_ENV) \
 		openroad -gui -no_init flow/picture.tcl > $(LAYOUT)/layout-picture.log 2>&1 \
 		|| { tail -20 $(LAYOUT)/layout-picture.log; exit 1; }
-	pngquant --force --output doc/layout.png 16 $(LAYOUT)/layout.png
+	pngquant --force --output $(LAYOUT_PICTURE) 16 $(LAYOUT)/layout.png
 
 # what sign-off reads
 SIGNOFF_INPUTS := $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds

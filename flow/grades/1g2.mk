@@ -4,6 +4,7 @@ SDC_FUNC := constraints/nlc_1g2_func.sdc
 SIGNOFF_NAME := nlc_1g2
 VIEWS_FOLDER := views/1g2
 CI_CHECKS := lock,design
+LAYOUT_PICTURE := doc/layout-1g2.png
 GRADE_DESIGN := design_1g2.json
 GRADE_PERIOD_PS := 833
 
