@@ -57,6 +57,18 @@ the constraints, and the hold uncertainty of 10 ps applies to all of them.
 The SRAM inputs take 104 buffers, since every input needs about 50 ps of
 hold at each corner with the 10% derate on the SRAMs' typical views.
 
+Wires to the output pins
+------------------------
+
+Band 0's correction lies at the north edge, while the output pins are on
+the south half. ``make survey GRADE=1g2 SURVEY_SLACK_PS=300`` on this layout
+and the sign-off's SS parasitics found the paths from the corrections'
+value registers to the output port registers at +155.4 ps or more, the
+symbol outputs themselves at +138.4 ps or more, and the configuration and
+scan outputs at +72.5 ps or more. The worst setup slack, +37.7 ps, lies
+inside the correction multipliers, so these wires bind nothing at 833 ps
+and the placement was left as in release 1.0.
+
 Result
 ------
 
