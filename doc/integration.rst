@@ -268,7 +268,7 @@ power and drop run at SS, both recorded in ``runs/release-1.1.rst``.
 ======= ==================== =========================== ======================
 corner  mean clock arrival   register nearest the mean   port register offset
 ======= ==================== =========================== ======================
-SS      215.8 ps             198.3 to 233.4 ps           9.6 ps at most,
+SS      215.9 ps             198.3 to 233.4 ps           9.6 ps at most,
 TT      158.4 ps             146.7 to 170.1 ps           over the three corners
 FF      126.3 ps             116.6 to 135.9 ps
 ======= ==================== =========================== ======================
