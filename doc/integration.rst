@@ -257,7 +257,8 @@ The 1.2 GHz grade is the same RTL synthesized and laid out for a period of
 straps and feed points. Everything above holds for it except the figures of
 this section, the scan chain that does not invert, and the budgets, which
 keep their absolute values and so leave the top 433 ps of the period for
-symbols in, 383 ps for symbols out and 283 ps for configuration. ``make
+symbols in, 383 ps for symbols out, 333 ps for ``in_hold`` and ``rst_n``
+and 283 ps for configuration. ``make
 handoff GRADE=1g2`` builds its views into ``build/1g2/handoff``, and the
 abstract, the timing views and the pin order are committed in
 ``views/1g2/``. The functional SDC is ``constraints/nlc_1g2_func.sdc``, and

@@ -6,11 +6,11 @@ synthesis and layout setting of release 1.0, and taken to GDS and to the
 sign-off's slack, electrical and clock checks (commit ``3fd798d``, the
 layout in 84 s on 8 threads, the checks in about 4 minutes).
 
-Synthesis built the partial product sums of the multipliers as carry
-networks of majority, NOR and AND-OR cells where 1.0 has ripples of full
-adders, and took SLVT cells where the paths are tight. The worst path
-after routing still holds seven full-adder cells, among 22 cells of which
-12 are SLVT, and it runs from a product to the rounded correction value.
+Synthesis took SLVT cells where the paths are tight and built shorter
+carry paths. The worst path after routing runs from a product to the
+rounded correction value. It holds seven full-adder cells among 22 cells,
+12 of them SLVT, with majority, NOR and AND-OR cells between the adders
+where the worst path of 1.0 has an unbroken ripple of 13 full adders.
 
 The first floorplan of this netlist came out at 99.63 x 199.26 um, since
 the floorplan sizes the die from the cell area at 46% utilization and the

@@ -20,6 +20,7 @@ on functional data inputs alone     2,732        2,594
 before logic that feeds data pins   538          567
 on scan and logic together          769          40
 on SRAM inputs                      98           104
+on data pins and logic, or a port   6            0
 cell area, final                    9,590 um2    9,428 um2
 flow setup WNS, func SS             +29.9 ps     +29.7 ps
 flow hold WNS, FF, both modes       +15.0 ps     +12.8 ps
