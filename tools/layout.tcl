@@ -32,3 +32,11 @@ proc check_routed_rules {report} {
 proc count_wiring_faults {} {
     check_wiring
 }
+
+# setup repair that gives the slack beyond the margin back for area and
+# power, by downsizing and threshold swaps
+proc recover_setup_slack {setup_margin} {
+    set_opt_config -spend_slack 1
+    repair_timing -setup -setup_margin $setup_margin
+    set_opt_config -spend_slack 0
+}
