@@ -326,15 +326,66 @@ proc buffered_loads {net} {
     return [list $loads $ports]
 }
 
+# spare cells
+# Where SPARE_LIST names a list, exactly its flops are exempt from the
+# chains. Each listed cell must be in the database as listed, so that a
+# stale list fails.
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+set spares {}
+set spare_misses {}
+set listed 0
+if {$spare_list ne "" && [catch {open $spare_list} file]} {
+    lappend spare_misses "cannot read $spare_list"
+} elseif {$spare_list ne ""} {
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        incr listed
+        if {![regexp {^(\S+)\s+(\S+)\s+-?[0-9]+\.[0-9]{3}\s+-?[0-9]+\.[0-9]{3}\s+\S+$} $line -> name cell]} {
+            lappend spare_misses "line $number cannot be read"
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend spare_misses "$name is not in the database"
+        } elseif {[[$inst getMaster] getName] ne $cell} {
+            lappend spare_misses "$name is [[$inst getMaster] getName], listed as $cell"
+        } elseif {![regexp {^(DFFHQNx|NAND[0-9]|NOR[0-9]|INVx|BUFx|AO22x|XN?OR2x|AOI[0-9]|OAI[0-9]|TIELOx)\w*_ASAP7_75t_} $cell]} {
+            lappend spare_misses "$name is a $cell, of no spare kind"
+        } elseif {![regexp {^spare(_[a-z]+)*_[0-9]+_[0-9]+_[a-z]+[0-9]*$} $name]} {
+            lappend spare_misses "$name is not named as a spare"
+        } else {
+            dict set spares $name 1
+        }
+    }
+    close $file
+    if {!$listed} {
+        lappend spare_misses "no cells in $spare_list"
+    }
+}
+
 set flops {}
 set plain_flops {}
+set exempt 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match SDFH* $master_name]} {
         dict set flops [$inst getName] 0
     } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master_name]} {
-        lappend plain_flops [$inst getName]
+        if {[dict exists $spares [$inst getName]]} {
+            incr exempt
+        } else {
+            lappend plain_flops [$inst getName]
+        }
     }
+}
+if {$spare_list ne ""} {
+    result [expr {$listed && ![llength $spare_misses]}] spare_list \
+        "[dict size $spares] of $listed listed cells found as listed, $exempt spare flops exempted from the chains [lrange $spare_misses 0 3]"
 }
 result [expr {![llength $plain_flops]}] scan_flops \
     "[dict size $flops] scan flops, [llength $plain_flops] others [lrange $plain_flops 0 4]"

@@ -16,11 +16,20 @@ fail() {
 
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -f "$liberty_list" ] || fail "no Liberty list $liberty_list"
+
+# spare flops, exempt from the chains where SPARE_LIST names a list
+spare_list=${SPARE_LIST:-}
+spares=()
+if [ -n "$spare_list" ]; then
+    [ -f "$spare_list" ] || fail "no spare list $spare_list"
+    spares=(--spares "$spare_list")
+fi
+
 rm -rf "$folder"
 mkdir -p "$folder"
 
 # chains
-python3 "$scripts/scan_chains.py" "$netlist" "$liberty_list" "$folder" || exit 1
+python3 "$scripts/scan_chains.py" "$netlist" "$liberty_list" "$folder" "${spares[@]}" || exit 1
 
 # cell models
 # Liberty gives no function for the clock gates or the SRAMs, so the gates

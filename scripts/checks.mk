@@ -17,13 +17,20 @@ PIN_ORDER ?= $(HANDOFF)/pin_order.txt
 FINAL_DEF ?= $(LAYOUT)/6_final.def
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
+# spare cells
+# A revision with spare cells sets SPARE_LIST to its committed list, whose
+# flops the scan checks then exempt. The list is written on request only,
+# because check-spares holds the committed list to the layout.
+SPARE_LIST ?=
+CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
 CHECK_TARGETS := check-scan check-reset-x check-reset-x-synthesis check-slvt check-floorplan-final check-lef
 
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks $(CHECK_TARGETS) check-spares spare-list
 
 # Each check is one command, so that checks can run every one of them and
 # report each verdict before it fails.
-SCAN_CHECK = scripts/check_scan.sh $(SCAN_NETLIST) $(LIBERTY_LIST) $(CHECKS)/scan $(CHECK_THREADS) $(MACRO_MODELS)
+SCAN_CHECK = $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )scripts/check_scan.sh $(SCAN_NETLIST) $(LIBERTY_LIST) $(CHECKS)/scan $(CHECK_THREADS) $(MACRO_MODELS)
 RESET_CHECK = SIMULATOR='$(SIMULATOR)' scripts/check_reset_x.sh rtl $(CHECKS)/reset-x-rtl \
 	$(KIT_CELL_MODELS) $(RTL) $(MACRO_MODELS)
 RESET_SYNTHESIS_CHECK = SIMULATOR='$(SIMULATOR)' scripts/check_reset_x.sh synthesis $(CHECKS)/reset-x-synthesis \
@@ -33,7 +40,7 @@ SLVT_CHECK = LAYOUT_DATABASE=$(SLVT_DATABASE) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	grep -E '^(PASS|FAIL) slvt share:' $(CHECKS)/slvt.log \
 	|| echo "FAIL slvt share: no verdict (exit $$status), see $(CHECKS)/slvt.log"; \
 	[ $$status -eq 0 ] && grep -q '^PASS slvt share:' $(CHECKS)/slvt.log
-FLOORPLAN_CHECK = CHECK_DATABASE=$(FLOORPLAN_DATABASE) $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+FLOORPLAN_CHECK = CHECK_DATABASE=$(FLOORPLAN_DATABASE) $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
 	> $(CHECKS)/floorplan.log 2>&1; status=$$?; grep '^FAIL ' $(CHECKS)/floorplan.log; \
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CHECKS)/floorplan.log | sed 's/^/floorplan and scan of the final layout: /' \
 	|| echo "FAIL floorplan and scan of the final layout: no verdict (exit $$status), see $(CHECKS)/floorplan.log"; \
@@ -41,6 +48,7 @@ FLOORPLAN_CHECK = CHECK_DATABASE=$(FLOORPLAN_DATABASE) $(LAYOUT_ENV) $(LAYOUT_RU
 LEF_CHECK = python3 scripts/check_lef.py --lef $(ABSTRACT) --def $(FINAL_DEF) --pin-order $(PIN_ORDER) \
 	--technology $(TECH_LEF)
 VIEWS_CHECK = $(MAKE) --no-print-directory -s check-views
+SPARES_CHECK = python3 scripts/check_spares.py $(SPARE_LIST) $(FINAL_DEF) $(addprefix --lef ,$(CELL_LEFS))
 
 $(CHECK_TARGETS) checks: private override THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS) checks: | $(CHECKS)
@@ -65,6 +73,16 @@ check-floorplan-final: $(FLOORPLAN_DATABASE)
 
 check-lef: $(ABSTRACT) $(FINAL_DEF) $(PIN_ORDER)
 	@$(LEF_CHECK)
+
+# Without a list these stop before the layout is brought up to date.
+check-spares: $(if $(SPARE_LIST),$(FINAL_DEF))
+	$(if $(SPARE_LIST),,$(error check-spares needs a SPARE_LIST))
+	@$(SPARES_CHECK)
+
+spare-list: $(if $(SPARE_LIST),$(FINAL_DEF))
+	$(if $(SPARE_LIST),,$(error spare-list needs a SPARE_LIST))
+	mkdir -p $(dir $(SPARE_LIST))
+	python3 scripts/spare_list.py $< $(SPARE_LIST)
 
 checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) $(SLVT_DATABASE) $(FLOORPLAN_DATABASE) \
 	$(ABSTRACT) $(FINAL_DEF) $(PIN_ORDER)
