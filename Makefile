@@ -1,23 +1,29 @@
 SHELL := /bin/bash
 
-# speed grade
+# speed grade and layout revision
 # Release 1.0 builds into build/ with the settings below. GRADE=1g2 builds the
 # 1.2 GHz grade into a folder of its own, with the constraints and settings of
-# flow/grades/1g2.mk, from the same RTL and scripts.
+# flow/grades/1g2.mk, from the same RTL and scripts. REVISION=b builds layout
+# revision B of the 1.0 GHz block the same way, from flow/revisions/b.mk.
 GRADE ?=
+REVISION ?=
 BUILD := build
+DESIGN_FILE := design.json
 SDC_FUNC := constraints/nlc_func.sdc
 SIGNOFF_NAME := nlc
 VIEWS_FOLDER := views
 ifneq ($(GRADE),)
 include flow/grades/$(GRADE).mk
 endif
+ifneq ($(REVISION),)
+include flow/revisions/$(REVISION).mk
+endif
 
 THREADS ?= 8
 override THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 GROUPS_SWEEP := 1 2 3
 
-design_key = $(shell python3 -c 'import json; value = json.load(open("design.json"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)
+design_key = $(shell python3 -c 'import json; value = json.load(open("$(or $(2),$(DESIGN_FILE))"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)
 TOP := $(or $(call design_key,top),nlc)
 RTL := $(call design_key,files)
 PACKAGE := rtl/nlc_pkg.sv
@@ -45,10 +51,33 @@ define stamp
 @echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
 endef
 
-check_rtl = $(if $(RTL),,$(error design.json lists no RTL files))
+check_rtl = $(if $(RTL),,$(error $(DESIGN_FILE) lists no RTL files))
+
+# patched copy of the RTL
+# A revision with an RTL change lists a copy in its build folder in its
+# design file. The copy is the frozen RTL with the revision's patch from eco/
+# applied, so that rtl/ stays as frozen.
+ifneq ($(RTL_COPY),)
+FROZEN_RTL := $(call design_key,files,design.json)
+ifneq ($(sort $(RTL)),$(sort $(addprefix $(BUILD)/rtl/,$(notdir $(FROZEN_RTL)))))
+$(error $(DESIGN_FILE) must list the frozen RTL files under $(BUILD)/rtl/)
+endif
+
+$(BUILD)/rtl.sha: $(FROZEN_RTL) $(RTL_PATCH) FORCE
+	$(call stamp,$(call digest,$(FROZEN_RTL) $(RTL_PATCH),$(FROZEN_RTL) $(RTL_PATCH)))
+
+$(RTL) &: $(BUILD)/rtl.sha
+	rm -rf $(BUILD)/rtl
+	mkdir -p $(BUILD)/rtl
+	cp $(FROZEN_RTL) $(BUILD)/rtl/
+	$(if $(RTL_PATCH),patch -p1 -s -d $(BUILD) < $(RTL_PATCH))
+
+.PHONY: rtl-copy
+rtl-copy: $(RTL)
+endif
 
 # synthesis
-SYNTH_INPUTS := design.json $(RTL) $(SDC_FUNC) $(SYNTHESIS_SCRIPT)
+SYNTH_INPUTS := $(DESIGN_FILE) $(RTL) $(SDC_FUNC) $(SYNTHESIS_SCRIPT)
 
 $(SYNTH)/inputs.sha: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(call digest,$(SYNTH_INPUTS),$(TOP) $(RTL) $(SYNTHESIS_VERSION)))
@@ -96,12 +125,15 @@ early-synth: $(SYNTH_NETLIST)
 # to ci.
 -include flow/layout.mk
 -include flow/handoff.mk
+ifneq ($(REVISION_RULES),)
+include $(REVISION_RULES)
+endif
 
 # equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_SCAN ?= no
 EQUIV := $(BUILD)/equiv
-EQUIV_INPUTS := design.json $(RTL) $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIVALENCE_JOB) tools/tools.mk
+EQUIV_INPUTS := $(DESIGN_FILE) $(RTL) $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIVALENCE_JOB) tools/tools.mk
 
 $(EQUIV)/inputs.sha: $(EQUIV_INPUTS) FORCE
 	$(call stamp,$(call digest,$(EQUIV_INPUTS),$(TOP) $(RTL) $(EQUIV_NETLIST) $(EQUIV_SCAN) $(EQUIVALENCE_VERSION)))
@@ -117,7 +149,7 @@ equiv: $(EQUIV)/proved
 # Fill and tap cells carry no logic and are taken out of the netlist first.
 EQUIV_FINAL := $(BUILD)/equiv-final
 FINAL_LOGIC_NETLIST := $(EQUIV_FINAL)/$(TOP)_logic.v
-EQUIV_FINAL_INPUTS := design.json $(RTL) $(FINAL_LOGIC_NETLIST) $(SYNTH_NETLIST) $(EQUIVALENCE_JOB) tools/tools.mk
+EQUIV_FINAL_INPUTS := $(DESIGN_FILE) $(RTL) $(FINAL_LOGIC_NETLIST) $(SYNTH_NETLIST) $(EQUIVALENCE_JOB) tools/tools.mk
 
 $(FINAL_LOGIC_NETLIST): $(LAYOUT)/6_final.v
 	mkdir -p $(@D)
@@ -135,10 +167,27 @@ $(EQUIV_FINAL)/proved: $(EQUIV_FINAL)/inputs.sha
 equiv-final: $(EQUIV_FINAL)/proved
 
 # proof that a full response queue pops on the same edge
-queue-proof:
-	sby -f --prefix $(BUILD)/formal/response_queue tests/formal/response_queue_full.sby > $(BUILD)/formal-queue.log 2>&1 \
-		|| { tail -20 $(BUILD)/formal-queue.log; exit 1; }
-	@grep 'DONE' $(BUILD)/formal-queue.log
+# A revision with a patched copy of the RTL is proved on that copy, with
+# scan_en held low. Its clock gates need the cell's model and multiclock,
+# which takes two steps for a cycle, so the cover gets twice the depth. The
+# coefficient memory's read data are then left free at the macro, so that the
+# wrapper's gated read register is part of the proof.
+QUEUE_PROOF := $(if $(RTL_COPY),$(BUILD)/formal/response_queue_full.sby,tests/formal/response_queue_full.sby)
+
+queue-proof: $(if $(RTL_COPY),$(RTL))
+	mkdir -p $(BUILD)/formal
+	$(if $(RTL_COPY),sed -e 's|^rtl/|$(BUILD)/rtl/|' \
+		-e '/^\[options\]$$/a multiclock on' \
+		-e 's|^cover: depth 20$$|cover: depth 40|' \
+		-e 's| coef_ram_free\.sv | nlc_coef_ram.sv nlc_clock_gate.sv coef_macro_free.sv ICGx1_ASAP7_75t_L.sv scan_off.sv |' \
+		-e 's|^tests/formal/coef_ram_free\.sv$$|$(BUILD)/rtl/nlc_coef_ram.sv\n$(BUILD)/rtl/nlc_clock_gate.sv\ntests/formal/coef_macro_free.sv\nmodels/ICGx1_ASAP7_75t_L.sv\ntests/formal/scan_off.sv|' \
+		tests/formal/response_queue_full.sby > $(QUEUE_PROOF))
+	$(if $(RTL_COPY),! grep -q '^rtl/\|coef_ram_free' $(QUEUE_PROOF) && grep -q '^multiclock on$$' $(QUEUE_PROOF) \
+		&& grep -q '^cover: depth 40$$' $(QUEUE_PROOF) && [ "$$(grep -c 'scan_off\.sv' $(QUEUE_PROOF))" = 2 ] \
+		|| { echo "FAIL queue proof: $(QUEUE_PROOF) is not a complete copy for $(BUILD)/rtl"; exit 1; })
+	sby -f --prefix $(BUILD)/formal/response_queue $(QUEUE_PROOF) > $(BUILD)/formal/queue.log 2>&1 \
+		|| { tail -20 $(BUILD)/formal/queue.log; exit 1; }
+	@grep 'DONE' $(BUILD)/formal/queue.log
 
 # a grade's constraints and design file against those of release 1.0,
 # and its pins against the pin order committed for release 1.0: those of
@@ -160,13 +209,15 @@ check-grade-placed: $(LAYOUT)/3_place_pins.txt
 	@$(call GRADE_CHECK,$<)
 
 # continuous integration
-# Release 1.0 first, then each grade through placement.
+# Release 1.0 first, then each grade and each revision through placement.
 GRADES := 1g2
+REVISIONS := b
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci: equiv early-synth $(if $(GRADE),check-grade-placed,queue-proof)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
-	$(if $(GRADE),,for grade in $(GRADES); do $(MAKE) --no-print-directory ci GRADE=$$grade || exit 1; done)
+	$(if $(GRADE)$(REVISION),,for grade in $(GRADES); do $(MAKE) --no-print-directory ci GRADE=$$grade || exit 1; done)
+	$(if $(GRADE)$(REVISION),,for revision in $(REVISIONS); do $(MAKE) --no-print-directory ci REVISION=$$revision || exit 1; done)
 
 # sign-off from a clean checkout
 # The feed points in the sign-off configuration are a copy of what the
@@ -192,3 +243,5 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) handoff feed-points
 	exit $$status
 include scripts/checks.mk
 include scripts/views.mk
+-include scripts/arrival.mk
+-include scripts/power.mk

@@ -190,3 +190,45 @@ Hand-off review
      - medium
      - The grade repairs hold to 12 ps, with the margin derived in the specification, and counts its hold buffers by cause.
      - grade run 3; sign-off hold goals of ``signoff/nlc_1g2.toml``
+
+Revision B review
+-----------------
+
+The plan for layout revision B, with spare cells and recovered power in
+place of release 1.0, was read against the requirements and the released
+project for failing cases (B1 to B5). Rows B6 onwards were found while the
+revision was built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - B1
+     - About 50 spare modules of two flops each are off the chains with tied clocks. The scan shift check and the floorplan and scan check fail on every flop off a chain, so CI would fail at placement.
+     - high
+     - Both checks read the committed spare list, exempt exactly the listed spares and still fail on any other unchained flop, on a listed name that is not a spare or not in the layout, and on an unreadable or empty list. The integration notes say that spare flops are on no chain.
+     - ``make check-scan`` and ``make check-floorplan-final`` with ``REVISION=b``; sign-off faults ``unlisted_flop_scan`` and ``unlisted_flop_floorplan``; CI's placement check of the revision
+   * - B2
+     - A reworked tree moves the mean clock arrival, and a top balanced to release 1.0 then loses hold at every input port register by as much as the mean moves.
+     - high
+     - The revision's tree is held to release 1.0's means and port register offsets by its own stage of the tree build, and an own check compares both with release 1.0's on the hand-off parasitics. The sign-off configuration has goals on the same figures.
+     - ``make check-arrival REVISION=b``; sign-off fault ``arrival_mean_moved``; the arrival goals of ``signoff/nlc_b.toml``; revision B runs 1 to 4
+   * - B3
+     - The gated netlist is smaller, and the floorplan, which sizes the die from the cell area at 46%, would narrow the die by one step of the site grid, so the frozen outline and pins would fail.
+     - high
+     - The revision sets release 1.0's die width, as the 1.2 GHz grade does.
+     - ``[frozen]`` and the die area goal in the revision's sign-off
+   * - B4
+     - The requirements keep a frozen design's RTL and scripts as they are, and a revision that reworked the tree or the margins in release 1.0's scripts would change release 1.0's database.
+     - medium
+     - Shared scripts gain only settings whose defaults are release 1.0's. Spare insertion and power recovery are scripts that only the revision runs, and the RTL change is a patch in ``eco/`` applied to a copy.
+     - the release 1.2 run, with the SHA-256 of each final DEF and GDS
+   * - B5
+     - The frozen check starts from release 1.0's final DEF, which a fresh clone does not have when only the revision is built.
+     - medium
+     - The revision's sign-off target builds release 1.0's layout and hand-off first.
+     - the revision's release run from a fresh clone

@@ -452,6 +452,81 @@ M9 belong to the chip grid and stay empty. Static drop is at most 3% per
 rail, with 4 mW added per SRAM macro, and the straps over the deskew column
 are denser than elsewhere.
 
+Layout revision B
+-----------------
+
+Revision B is a new layout of the 1.0 GHz block that a chip floorplan takes
+in place of release 1.0 with no other change. Function, latency, targets,
+pins, pin order and outline are those of release 1.0. It adds spare cells
+for fixes in the metal layers alone, and it recovers power once timing has
+closed. The RTL change is a patch to a copy of the frozen RTL, and the
+scripts of release 1.0 rebuild its database unchanged.
+
+Clock gates on idle registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of the configuration unit that load seldom are clocked behind
+gates of their own: the shadow coefficient registers, the response queue's
+entries, the coefficient store's write and read data, the sideband entries
+and the parser's collected words. Each gate opens exactly when a register of
+its group can change, and in reset for a group that holds reset flops.
+Function and latency are unchanged.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+A top balanced to release 1.0 takes its mean clock arrival (217.3, 160.1 and
+128.1 ps at SS, TT and FF). The revision's mean arrival must stay within
+3 ps of these at each corner, and no port register may lie further from the
+mean than in release 1.0, because a top register that launches into the
+block loses hold by as much as the mean moves. The tree is built anew for
+the gated groups, and a buffer at its root brings its mean to that of
+release 1.0's tree at the same stage.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix in the metal layers alone can only rewire cells that are already
+placed. The fixes most likely to be needed are these.
+
+======================== ====================================================
+unit                      likely fix
+======================== ====================================================
+configuration             a status or register bit, a changed decode or
+                          response condition, a register load enable
+control (marker, reset,   a changed condition or enable, one more pipeline
+sideband, deskew control) register on a control signal
+input and output ports    a changed valid or marker condition
+datapath (engines,        a changed saturation, rounding or valid condition
+crossbar, correction)
+======================== ====================================================
+
+Each of these needs at most two flops and about ten gates near the logic
+that it changes. The spares therefore come as modules of 13 cells: two flops
+(``DFFHQNx1``), two NAND2, two NOR2, two inverters, a buffer, an AO22, an
+XOR2, an AOI21 and an OAI21, with one tie-low cell. The library has no
+multiplexer, so the AO22 with a spare inverter on its select serves as one.
+Modules stand on a grid of 5 by 10 over the core, about 19 um apart, so that
+no logic lies more than about 14 um from one. The configuration unit and the
+control logic get denser grids of their own, of 2 by 3 and 2 by 2 modules
+over the middle half of their registers. Grid points on an SRAM or within
+4 um of one are left out.
+
+Every input of a spare is tied to its module's tie cell and every output is
+left open. The flops' clock pins are tied as well, so that spares draw no
+clock power and stay off the tree and the scan chains. Spare gates and tie
+cells are kept from timing repair. The spares are placed after global
+placement and listed with their cell, place and module in the hand-off.
+
+A fix that takes a spare flop cuts its clock pin from the tie net and
+connects it to the leaf of the clock tree, or the clock gate, of the
+registers that it works with. The flop is not a scan flop and stays off the
+chains. It is renamed to the register of the patched RTL, so that the
+equivalence proof and the sign-off's RTL check match it by name, and the
+spare list still holds it, so that the scan checks still exempt it. Spare
+gates that a fix leaves unused keep their tied inputs, and since their
+outputs drive nothing the proofs do not see them.
+
 RTL freeze
 ----------
 

@@ -2,7 +2,12 @@ set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/scan.tcl
-read_db $results/3_place.odb
+# a revision may start from a later placement database of its own
+set start $results/3_place.odb
+if {[info exists ::env(CTS_START)]} {
+    set start $::env(CTS_START)
+}
+read_db $start
 set_layout_rules
 read_constraints
 
@@ -33,7 +38,13 @@ foreach inst [$block getInsts] {
 
 # clock tree
 estimate_parasitics -placement
-build_clock_tree 25 50
+# Release 1.0 bounds skew to 25 ps and aims at 50 ps of slew at the
+# registers. A revision may set its own bound in CLOCK_SKEW, in ps.
+set clock_skew 25
+if {[info exists ::env(CLOCK_SKEW)]} {
+    set clock_skew $::env(CLOCK_SKEW)
+}
+build_clock_tree $clock_skew 50
 set ::clock_tree_built 1
 
 # scan chains by leaf
@@ -167,6 +178,144 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch true
     }
 }
+
+# clock arrival held to release 1.0's
+# A revision whose tree is built anew must keep release 1.0's mean arrival
+# and port register offsets, to which a top may be balanced. It sets the
+# means that it needs at this stage in CLOCK_ARRIVAL and the offsets that a
+# port register may keep in PORT_OFFSET (ps, slow and fast corner). Two
+# buffers between the clock port and the tree, of the sizes that bring both
+# means nearest their targets, set the means. The leaf buffers of port
+# registers then take the size and threshold that bring their registers
+# nearest the mean. A change of size or threshold leaves the wires as they
+# are, so the trials are timed on the wires estimated once.
+proc swap_to {inst name} {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+}
+proc arrival_error {target fast_target} {
+    return [expr {max(abs([mean_clock_arrival clk func_slow] - $target),
+        abs([mean_clock_arrival clk func_fast] - $fast_target))}]
+}
+if {[info exists ::env(CLOCK_ARRIVAL)]} {
+    lassign $::env(CLOCK_ARRIVAL) target fast_target
+    estimate_parasitics -placement
+    puts [format "cts: mean clock arrival %.1f and %.1f ps against %.1f and %.1f ps" \
+        [mean_clock_arrival clk func_slow] [mean_clock_arrival clk func_fast] $target $fast_target]
+
+    # root buffers
+    set port [$block findBTerm clk]
+    set port_net [$port getNet]
+    lassign [center [[lindex [$port getBPins] 0] getBBox]] x y
+    set pads {}
+    set pad_nets {}
+    foreach index {0 1} {
+        set pad [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clock_root_pad_$index]
+        set pad_net [odb::dbNet_create $block clock_root_net_$index]
+        $pad_net setSigType CLOCK
+        $pad setLocation [expr {$core_left + int((0.5 + 1.5 * $index) * $unit)}] $y
+        $pad setPlacementStatus PLACED
+        lappend pads $pad
+        lappend pad_nets $pad_net
+    }
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect [lindex $pad_nets 1]
+        }
+    }
+    [[lindex $pads 0] findITerm A] connect $port_net
+    [[lindex $pads 0] findITerm Y] connect [lindex $pad_nets 0]
+    [[lindex $pads 1] findITerm A] connect [lindex $pad_nets 0]
+    [[lindex $pads 1] findITerm Y] connect [lindex $pad_nets 1]
+    estimate_parasitics -placement
+
+    # root buffer sizes
+    set best {}
+    set best_error 1e9
+    set sizes {2 3 4f 6f 8 12f 16f 24}
+    foreach first $sizes {
+        foreach second $sizes {
+            swap_to [lindex $pads 0] BUFx${first}_ASAP7_75t_L
+            swap_to [lindex $pads 1] BUFx${second}_ASAP7_75t_L
+            set error [arrival_error $target $fast_target]
+            if {$error < $best_error} {
+                set best [list $first $second]
+                set best_error $error
+            }
+        }
+    }
+    lassign $best first second
+    swap_to [lindex $pads 0] BUFx${first}_ASAP7_75t_L
+    swap_to [lindex $pads 1] BUFx${second}_ASAP7_75t_L
+    foreach pad $pads {
+        $pad setDoNotTouch true
+    }
+    estimate_parasitics -placement
+    puts [format "cts: root buffers BUFx%s and BUFx%s, mean clock arrival %+.1f and %+.1f ps from the targets" \
+        $first $second [expr {[mean_clock_arrival clk func_slow] - $target}] \
+        [expr {[mean_clock_arrival clk func_fast] - $fast_target}]]
+}
+if {[info exists ::env(PORT_OFFSET)]} {
+    lassign $::env(PORT_OFFSET) bound fast_bound
+    set mean [mean_clock_arrival clk func_slow]
+    set fast_mean [mean_clock_arrival clk func_fast]
+
+    # port registers by leaf
+    set inputs [get_ports -filter "direction == input" {*}]
+    set inputs [lsearch -all -inline -not -regexp [lmap port $inputs {get_full_name $port}] {^(clk|scan_en)$}]
+    set leaves [dict create]
+    foreach cell [lsort -unique [lmap cell [concat \
+            [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+            [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {get_full_name $cell}]] {
+        set pin [get_pins -quiet "$cell/CLK"]
+        if {![llength $pin]} {
+            continue
+        }
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]
+                    && ![$driver isDoNotTouch]} {
+                dict lappend leaves $driver $pin
+            }
+        }
+    }
+    proc leaf_error {pins mean fast_mean bound fast_bound} {
+        set error 0.0
+        foreach pin $pins {
+            set error [expr {max($error, abs([clock_arrival $pin func_slow] - $mean) / $bound,
+                abs([clock_arrival $pin func_fast] - $fast_mean) / $fast_bound)}]
+        }
+        return $error
+    }
+    set changed 0
+    set widest 0.0
+    dict for {leaf pins} $leaves {
+        set kept [[$leaf getMaster] getName]
+        set best $kept
+        set best_error [leaf_error $pins $mean $fast_mean $bound $fast_bound]
+        if {$best_error > 1.0} {
+            foreach size {2 3 4f 6f 8 12f 16f} {
+                foreach threshold {L SL} {
+                    swap_to $leaf BUFx${size}_ASAP7_75t_$threshold
+                    set error [leaf_error $pins $mean $fast_mean $bound $fast_bound]
+                    if {$error < $best_error - 0.05} {
+                        set best BUFx${size}_ASAP7_75t_$threshold
+                        set best_error $error
+                    }
+                }
+            }
+            swap_to $leaf $best
+            if {$best ne $kept} {
+                incr changed
+            }
+        }
+        set widest [expr {max($widest, $best_error)}]
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %d of %d port register leaves changed, port registers within %.2f of their bounds" \
+        $changed [dict size $leaves] $widest]
+}
+
 
 # port budgets from the built tree
 estimate_parasitics -placement

@@ -52,18 +52,25 @@ $(HANDOFF)/pin_order.txt: $(LAYOUT)/6_final.def scripts/pin_order.py
 	python3 scripts/pin_order.py $< > $@
 
 # scan chains in shift order
-$(HANDOFF)/scan_chains.txt: $(HANDOFF)/nlc.v $(SYNTH)/liberty.txt scripts/scan_chains.py scripts/liberty.py
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/nlc.v $(SYNTH)/liberty.txt scripts/scan_chains.py scripts/liberty.py $(SPARE_LIST)
 	mkdir -p $(HANDOFF)/scan
-	python3 scripts/scan_chains.py $< $(SYNTH)/liberty.txt $(HANDOFF)/scan --order $@
+	python3 scripts/scan_chains.py $< $(SYNTH)/liberty.txt $(HANDOFF)/scan --order $@ $(if $(SPARE_LIST),--spares $(SPARE_LIST))
+
+# spare cells with their cell, place and module, for a layout that has them
+$(HANDOFF)/spares.txt: $(LAYOUT)/6_final.def scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 scripts/spare_list.py $< $@
 
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nlc_$(corner).lib) \
-	$(addprefix $(HANDOFF)/,nlc.lef nlc.spef nlc.v nlc.sdc nlc_shift.sdc nlc.gds pin_order.txt scan_chains.txt)
+	$(addprefix $(HANDOFF)/,nlc.lef nlc.spef nlc.v nlc.sdc nlc_shift.sdc nlc.gds pin_order.txt scan_chains.txt) \
+	$(if $(SPARE_LIST),$(HANDOFF)/spares.txt)
 
 handoff: $(HANDOFF_VIEWS)
 
 # committed copies of the views that chip integration reads first
 # The sign-off's rebuilt check compares them with the views just built.
-COMMITTED_VIEWS := $(addprefix $(VIEWS_FOLDER)/,nlc.lef nlc_SS.lib nlc_TT.lib nlc_FF.lib pin_order.txt)
+COMMITTED_VIEWS := $(addprefix $(VIEWS_FOLDER)/,nlc.lef nlc_SS.lib nlc_TT.lib nlc_FF.lib pin_order.txt) \
+	$(if $(SPARE_LIST),$(VIEWS_FOLDER)/spares.txt)
 
 .PHONY: commit-views
 

@@ -39,7 +39,11 @@ $(LAYOUT)/3_place.def $(LAYOUT)/3_place.v: $(LAYOUT)/3_place.odb ;
 place: $(LAYOUT)/3_place.odb
 
 # clock tree, with setup and hold repaired in both modes
-CTS_INPUTS := $(LAYOUT)/3_place.odb flow/cts.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
+# the placed database that the clock tree and CI start from; a revision may
+# add a stage of its own after placement
+PLACED ?= $(LAYOUT)/3_place
+CTS_START ?= $(PLACED).odb
+CTS_INPUTS := $(CTS_START) flow/cts.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,$(call digest,$(CTS_INPUTS),$(LAYOUT_SETTINGS)))
@@ -56,7 +60,8 @@ $(LAYOUT)/4_cts.def $(LAYOUT)/4_cts.v: $(LAYOUT)/4_cts.odb ;
 cts: $(LAYOUT)/4_cts.odb
 
 # global route on M2 to M7, with repair on its wires
-GRT_INPUTS := $(LAYOUT)/4_cts.odb flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
+GRT_START ?= $(LAYOUT)/4_cts.odb
+GRT_INPUTS := $(GRT_START) flow/route.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/grt.sha: $(GRT_INPUTS) FORCE
 	$(call stamp,$(call digest,$(GRT_INPUTS),$(LAYOUT_SETTINGS)))
@@ -142,11 +147,11 @@ survey:
 	python3 scripts/path_survey.py $(SURVEY_OUT)
 
 # floorplan and scan check of the placed design
-check-floorplan: $(LAYOUT)/3_place.odb
-	CHECK_DATABASE=$< $(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
+check-floorplan: $(PLACED).odb
+	CHECK_DATABASE=$< $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
-early-place: $(LAYOUT)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.def --out $(BUILD)/signoff/early-place
+early-place: $(PLACED).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(BUILD)/signoff/early-place
 
 # placement picture
 # doc/placement.png is committed, so it is made on request only. The GUI
@@ -171,7 +176,7 @@ layout-picture: $(LAYOUT)/6_final.def
 SIGNOFF_INPUTS := $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds
 
 # the stitched netlist is the last one that CI proves
-EQUIV_NETLIST := $(LAYOUT)/3_place.v
+EQUIV_NETLIST := $(PLACED).v
 EQUIV_SCAN := yes
 
 ci: check-floorplan early-place

@@ -4,8 +4,12 @@ set platform $::env(PLATFORM_DIR)
 source [file dirname [info script]]/timing.tcl
 
 set stage $::env(ROUTE_STAGE)
+set start $results/4_cts.odb
+if {[info exists ::env(GRT_START)]} {
+    set start $::env(GRT_START)
+}
 switch $stage {
-    global { read_db $results/4_cts.odb }
+    global { read_db $start }
     detailed { read_db $results/5_1_grt.odb }
     default { error "route: no stage $stage" }
 }

@@ -49,6 +49,11 @@ LEF_CHECK = python3 scripts/check_lef.py --lef $(ABSTRACT) --def $(FINAL_DEF) --
 	--technology $(TECH_LEF)
 VIEWS_CHECK = $(MAKE) --no-print-directory -s check-views
 SPARES_CHECK = python3 scripts/check_spares.py $(SPARE_LIST) $(FINAL_DEF) $(addprefix --lef ,$(CELL_LEFS))
+ARRIVAL_CHECK = $(MAKE) --no-print-directory -s check-arrival
+
+# A layout with spare cells also holds its spare list to the layout and its
+# clock arrival to release 1.0's.
+CHECK_COUNT := $(if $(SPARE_LIST),9,7)
 
 $(CHECK_TARGETS) checks: private override THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS) checks: | $(CHECKS)
@@ -94,5 +99,7 @@ checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) 
 	( $(FLOORPLAN_CHECK) ) || failed=$$((failed + 1)); \
 	( $(LEF_CHECK) ) || failed=$$((failed + 1)); \
 	( $(VIEWS_CHECK) ) || failed=$$((failed + 1)); \
-	echo "checks: $$failed of 7 failed"; \
+	$(if $(SPARE_LIST),( $(SPARES_CHECK) ) || failed=$$((failed + 1));) \
+	$(if $(SPARE_LIST),( $(ARRIVAL_CHECK) ) || failed=$$((failed + 1));) \
+	echo "checks: $$failed of $(CHECK_COUNT) failed"; \
 	[ $$failed -eq 0 ]
