@@ -465,12 +465,33 @@ scripts of release 1.0 rebuild its database unchanged.
 Clock gates on idle registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers of the configuration unit that load seldom are clocked behind
-gates of their own: the shadow coefficient registers, the response queue's
-entries, the coefficient store's write and read data, the sideband entries
-and the parser's collected words. Each gate opens exactly when a register of
-its group can change, and in reset for a group that holds reset flops.
-Function and latency are unchanged.
+Registers whose data seldom change are clocked behind gates of their own.
+Each gate opens exactly when a register of its group can change, and in
+reset for a group that holds reset flops. Function and latency are
+unchanged with ``scan_en`` low. While ``scan_en`` is high every gate is
+open, as in the rest of the block.
+
+========================================== ====== ===== ==========================================
+group                                       flops  gates  enable
+========================================== ====== ===== ==========================================
+shadow coefficient registers                384    8      preload of the output's word, or reset
+response queue entries                      170    5      push into the entry
+coefficient store write data                64     1      write access
+coefficient store read data                 64     1      configuration read, stage 2
+coefficient SRAM read data                  64     1      read completed
+sideband entries                            64     8      write into the eighth, or reset
+parser collected words                      48     1      body word of an open packet
+marker: band target and offset              56     4      accepted skew write, or reset
+marker: band skew and change record         124    4      marker tag, or reset
+marker: switch slot                         8      1      switch taken, or reset
+marker: status flops                        14     1      any event that changes one, or reset
+band skews and written value                30     1      accepted skew write, or reset
+parser header                               14     1      first word of a packet
+response queue held word and reply          17     1      pop
+========================================== ====== ===== ==========================================
+
+These 1,121 flops cost about 1.26 uW each at TT when clocked with no data
+change, which the power table of release 1.0's layout showed.
 
 Clock arrival
 ~~~~~~~~~~~~~

@@ -1,18 +1,19 @@
 Clock gates on the idle registers of the configuration unit, the marker unit
-and the sideband entries, for layout revision B of the 1.0 GHz block. These
-registers were clocked in every cycle (the sideband in every open cycle) while
-their data seldom change. Each gate takes as its enable the condition under
-which its group loaded before, and that condition leaves the register's own
-logic, so every output is unchanged with scan_en low. Two gates serve flops
-whose conditions differ: the four skews of the configuration registers share
-one with the accepted value and keep their band select, and the marker's
-pending, tagged, busy and taken bits share one that opens on any event that
-can change them. Every group that holds reset flops (the shadow bank, the
+and the sideband, for layout revision B of the 1.0 GHz block. These registers
+were clocked in every cycle (the sideband in every open cycle) while their
+data seldom change. Each gate takes as its enable the condition under which
+its group loaded before, and that condition leaves the register's own logic,
+so every output is unchanged with scan_en low. Where flops of different loads
+share a gate, each keeps its own condition behind it and the gate opens on
+any of their loads. This is so for the four skews of the configuration
+registers, which share a gate with the accepted value, for the marker's
+pending, tagged, busy and taken bits, and for the eight entries behind each
+sideband gate. Every group that holds reset flops (the shadow bank, the
 sideband entries, the skews and every group of the marker) is enabled in
-reset as well. The configuration unit runs through hold, so its enables carry
-no hold term. The marker's enables see hold only through the marker condition
-that they used before. Both units now take scan_en for the test enable of
-their gates.
+reset as well. Neither the configuration unit nor the marker unit is frozen
+by hold, so the enables carry no hold term beyond the marker condition that
+the marker unit used before. The marker unit now takes scan_en for the test
+enable of its gates, as the configuration unit does.
 
 diff -u a/rtl/nlc.sv b/rtl/nlc.sv
 --- a/rtl/nlc.sv
@@ -311,7 +312,7 @@ diff -u a/rtl/nlc_config_registers.sv b/rtl/nlc_config_registers.sv
 +        skew_write[b] <= skew_accept && band == 2'(b);
 +  end
 +
-+  // skews, a gate for all four and the value
++  // skews and the accepted value
 +  nlc_clock_gate u_skew_gate (
 +    .clk(clk),
 +    .enable(reset || skew_accept),
