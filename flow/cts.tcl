@@ -199,6 +199,7 @@ proc arrival_error {target fast_target} {
 if {[info exists ::env(CLOCK_ARRIVAL)]} {
     lassign $::env(CLOCK_ARRIVAL) target fast_target
     estimate_parasitics -placement
+    set unpadded_error [arrival_error $target $fast_target]
     puts [format "cts: mean clock arrival %.1f and %.1f ps against %.1f and %.1f ps" \
         [mean_clock_arrival clk func_slow] [mean_clock_arrival clk func_fast] $target $fast_target]
 
@@ -239,19 +240,36 @@ if {[info exists ::env(CLOCK_ARRIVAL)]} {
             swap_to [lindex $pads 1] BUFx${second}_ASAP7_75t_L
             set error [arrival_error $target $fast_target]
             if {$error < $best_error} {
-                set best [list $first $second]
+                set best [list BUFx$first BUFx$second]
                 set best_error $error
             }
         }
     }
     lassign $best first second
-    swap_to [lindex $pads 0] BUFx${first}_ASAP7_75t_L
-    swap_to [lindex $pads 1] BUFx${second}_ASAP7_75t_L
-    foreach pad $pads {
-        $pad setDoNotTouch true
+    swap_to [lindex $pads 0] ${first}_ASAP7_75t_L
+    swap_to [lindex $pads 1] ${second}_ASAP7_75t_L
+    if {$unpadded_error <= $best_error} {
+        foreach iterm [[lindex $pad_nets 1] getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+        }
+        foreach pad $pads {
+            odb::dbInst_destroy $pad
+        }
+        foreach pad_net $pad_nets {
+            odb::dbNet_destroy $pad_net
+        }
+        set first none
+        set second none
+    } else {
+        foreach pad $pads {
+            $pad setDoNotTouch true
+        }
     }
     estimate_parasitics -placement
-    puts [format "cts: root buffers BUFx%s and BUFx%s, mean clock arrival %+.1f and %+.1f ps from the targets" \
+    puts [format "cts: root buffers %s and %s, mean clock arrival %+.1f and %+.1f ps from the targets" \
         $first $second [expr {[mean_clock_arrival clk func_slow] - $target}] \
         [expr {[mean_clock_arrival clk func_fast] - $fast_target}]]
 }
@@ -315,7 +333,6 @@ if {[info exists ::env(PORT_OFFSET)]} {
     puts [format "cts: %d of %d port register leaves changed, port registers within %.2f of their bounds" \
         $changed [dict size $leaves] $widest]
 }
-
 
 # port budgets from the built tree
 estimate_parasitics -placement

@@ -33,6 +33,23 @@ run                                        stage       WNS    TNS      hold WNS 
 :doc:`grade-1g2-3-hold-margin`             GDS         +29.7  0        +12.8      0         0    9,428       1.6 min
 =========================================  ==========  =====  =======  =========  ========  ===  ==========  ========
 
+Layout revision B builds into ``build/b`` with ``REVISION=b``. Its runs
+judged the clock tree against release 1.0's arrival and the power against
+the revision's goal of 76.5 mW, each on the sign-off's power check:
+
+=========================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+run                                        stage       WNS    TNS  hold WNS   overflow  DRC  area (um2)  time
+=========================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+:doc:`revision-b-1-gating`                 final       +45.9  0    +13.0      0         0    9,254       3 min
+:doc:`revision-b-2-root-buffers`           final       +60.4  0    +13.0      0         0    not kept    6 min
+:doc:`revision-b-3-routed-thresholds`      route       +46.1  0    +12.6      0         n/a  not kept    5 min
+:doc:`revision-b-4-port-leaves`            GDS         +62.4  0    +12.9      0         0    9,260       6 min
+=========================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+
+Slacks are the flow's own on extracted wires. Run 3 tuned the routed
+layout of run 2's tree without root buffers and was not finished. The
+times include the tree stage's searches.
+
 Grade run 1 is the layout of release 1.0 timed by the sign-off against the
 grade's clock, so its slacks are sign-off figures and its time is that of
 the sign-off's slack check.

@@ -8,8 +8,8 @@ LAYOUT_PICTURE := doc/layout-b.png
 REVISION_RULES := flow/revisions/b_rules.mk
 
 # RTL
-# Clock gates on the configuration unit's idle registers, applied to a copy
-# of the frozen RTL.
+# Clock gates on the idle registers of the configuration unit, the marker
+# unit and the sideband, applied to a copy of the frozen RTL.
 RTL_COPY := yes
 RTL_PATCH := eco/b/rtl.patch
 
@@ -32,7 +32,8 @@ GRT_START := build/b/layout/4_recover.odb
 # shift from the tree stage to the routed layout that this tree showed
 # (-11.7 and -7.3 ps at the slow and fast corner). Leaf buffers of port
 # registers are then sized to hold the port registers within 3.5 and 7.0 ps
-# of the mean, below release 1.0's 5.3 and 8.2 ps at the routed stage.
+# of the mean at the tree stage, below release 1.0's 5.3 and 8.2 ps on its
+# routed layout.
 GRADE_LAYOUT_ENV += CLOCK_SKEW=30 CLOCK_ARRIVAL="228.4 134.7" PORT_OFFSET="3.5 7.0"
 
 # hold margin
