@@ -115,9 +115,105 @@ sources.VSS = [["M7", 2.714, 5.400], ["M7", 2.714, 16.200], ["M7", 2.714, 27.000
 sources.VDD = [["M7", 3.482, 6.168], ["M7", 3.482, 16.968], ["M7", 3.482, 27.768], ["M7", 3.482, 38.568], ["M7", 3.482, 49.368], ["M7", 3.482, 60.168], ["M7", 3.482, 70.968], ["M7", 3.482, 81.768], ["M7", 3.482, 92.568], ["M7", 3.482, 103.368], ["M7", 3.482, 114.168], ["M7", 3.482, 124.968], ["M7", 3.482, 135.768], ["M7", 3.482, 146.568], ["M7", 3.482, 157.368], ["M7", 3.482, 168.168], ["M7", 3.482, 178.968], ["M7", 3.482, 189.768], ["M7", 11.582, 6.168], ["M7", 11.582, 16.968], ["M7", 11.582, 27.768], ["M7", 11.582, 38.568], ["M7", 11.582, 49.368], ["M7", 11.582, 60.168], ["M7", 11.582, 70.968], ["M7", 11.582, 81.768], ["M7", 11.582, 92.568], ["M7", 11.582, 103.368], ["M7", 11.582, 114.168], ["M7", 11.582, 124.968], ["M7", 11.582, 135.768], ["M7", 11.582, 146.568], ["M7", 11.582, 157.368], ["M7", 11.582, 168.168], ["M7", 11.582, 178.968], ["M7", 11.582, 189.768], ["M7", 14.282, 6.168], ["M7", 14.282, 16.968], ["M7", 14.282, 27.768], ["M7", 14.282, 38.568], ["M7", 14.282, 49.368], ["M7", 14.282, 60.168], ["M7", 14.282, 70.968], ["M7", 14.282, 81.768], ["M7", 14.282, 92.568], ["M7", 14.282, 103.368], ["M7", 14.282, 114.168], ["M7", 14.282, 124.968], ["M7", 14.282, 135.768], ["M7", 14.282, 146.568], ["M7", 14.282, 157.368], ["M7", 14.282, 168.168], ["M7", 14.282, 178.968], ["M7", 14.282, 189.768], ["M7", 16.982, 6.168], ["M7", 16.982, 16.968], ["M7", 16.982, 27.768], ["M7", 16.982, 38.568], ["M7", 16.982, 49.368], ["M7", 16.982, 60.168], ["M7", 16.982, 70.968], ["M7", 16.982, 81.768], ["M7", 16.982, 92.568], ["M7", 16.982, 103.368], ["M7", 16.982, 114.168], ["M7", 16.982, 124.968], ["M7", 16.982, 135.768], ["M7", 16.982, 146.568], ["M7", 16.982, 157.368], ["M7", 16.982, 168.168], ["M7", 16.982, 178.968], ["M7", 16.982, 189.768], ["M7", 25.082, 6.168], ["M7", 25.082, 16.968], ["M7", 25.082, 27.768], ["M7", 25.082, 38.568], ["M7", 25.082, 49.368], ["M7", 25.082, 60.168], ["M7", 25.082, 70.968], ["M7", 25.082, 81.768], ["M7", 25.082, 92.568], ["M7", 25.082, 103.368], ["M7", 25.082, 114.168], ["M7", 25.082, 124.968], ["M7", 25.082, 135.768], ["M7", 25.082, 146.568], ["M7", 25.082, 157.368], ["M7", 25.082, 168.168], ["M7", 25.082, 178.968], ["M7", 25.082, 189.768], ["M7", 35.882, 6.168], ["M7", 35.882, 16.968], ["M7", 35.882, 27.768], ["M7", 35.882, 38.568], ["M7", 35.882, 49.368], ["M7", 35.882, 60.168], ["M7", 35.882, 70.968], ["M7", 35.882, 81.768], ["M7", 35.882, 92.568], ["M7", 35.882, 103.368], ["M7", 35.882, 114.168], ["M7", 35.882, 124.968], ["M7", 35.882, 135.768], ["M7", 35.882, 146.568], ["M7", 35.882, 157.368], ["M7", 35.882, 168.168], ["M7", 35.882, 178.968], ["M7", 35.882, 189.768], ["M7", 46.682, 6.168], ["M7", 46.682, 16.968], ["M7", 46.682, 27.768], ["M7", 46.682, 38.568], ["M7", 46.682, 49.368], ["M7", 46.682, 60.168], ["M7", 46.682, 70.968], ["M7", 46.682, 81.768], ["M7", 46.682, 92.568], ["M7", 46.682, 103.368], ["M7", 46.682, 114.168], ["M7", 46.682, 124.968], ["M7", 46.682, 135.768], ["M7", 46.682, 146.568], ["M7", 46.682, 157.368], ["M7", 46.682, 168.168], ["M7", 46.682, 178.968], ["M7", 46.682, 189.768], ["M7", 57.482, 6.168], ["M7", 57.482, 16.968], ["M7", 57.482, 27.768], ["M7", 57.482, 38.568], ["M7", 57.482, 49.368], ["M7", 57.482, 60.168], ["M7", 57.482, 70.968], ["M7", 57.482, 81.768], ["M7", 57.482, 92.568], ["M7", 57.482, 103.368], ["M7", 57.482, 114.168], ["M7", 57.482, 124.968], ["M7", 57.482, 135.768], ["M7", 57.482, 146.568], ["M7", 57.482, 157.368], ["M7", 57.482, 168.168], ["M7", 57.482, 178.968], ["M7", 57.482, 189.768], ["M7", 68.282, 6.168], ["M7", 68.282, 16.968], ["M7", 68.282, 27.768], ["M7", 68.282, 38.568], ["M7", 68.282, 49.368], ["M7", 68.282, 60.168], ["M7", 68.282, 70.968], ["M7", 68.282, 81.768], ["M7", 68.282, 92.568], ["M7", 68.282, 103.368], ["M7", 68.282, 114.168], ["M7", 68.282, 124.968], ["M7", 68.282, 135.768], ["M7", 68.282, 146.568], ["M7", 68.282, 157.368], ["M7", 68.282, 168.168], ["M7", 68.282, 178.968], ["M7", 68.282, 189.768], ["M7", 79.082, 6.168], ["M7", 79.082, 16.968], ["M7", 79.082, 27.768], ["M7", 79.082, 38.568], ["M7", 79.082, 49.368], ["M7", 79.082, 60.168], ["M7", 79.082, 70.968], ["M7", 79.082, 81.768], ["M7", 79.082, 92.568], ["M7", 79.082, 103.368], ["M7", 79.082, 114.168], ["M7", 79.082, 124.968], ["M7", 79.082, 135.768], ["M7", 79.082, 146.568], ["M7", 79.082, 157.368], ["M7", 79.082, 168.168], ["M7", 79.082, 178.968], ["M7", 79.082, 189.768], ["M7", 89.882, 6.168], ["M7", 89.882, 16.968], ["M7", 89.882, 27.768], ["M7", 89.882, 38.568], ["M7", 89.882, 49.368], ["M7", 89.882, 60.168], ["M7", 89.882, 70.968], ["M7", 89.882, 81.768], ["M7", 89.882, 92.568], ["M7", 89.882, 103.368], ["M7", 89.882, 114.168], ["M7", 89.882, 124.968], ["M7", 89.882, 135.768], ["M7", 89.882, 146.568], ["M7", 89.882, 157.368], ["M7", 89.882, 168.168], ["M7", 89.882, 178.968], ["M7", 89.882, 189.768]]
 
 # faults of the own checks, planted in the revision's build
-# Each build writes a damaged copy under build/b/faults and moves it over the
-# file that the check reads, in the fault's own copy of the build. make -o
-# keeps the final database as it is.
+# As for release 1.0 and the grade, each build writes a damaged copy under
+# build/b/faults and moves it over the file that the check reads. The RTL
+# faults are written against the revision's patched copy of the RTL, in
+# which make has applied eco/b/rtl.patch, because release 1.0's fault
+# patches do not apply on top of the gating.
+[[fault]]
+name = "scan_chains_crossed"
+needs = ["build/b/layout/6_final.v"]
+build = "mkdir -p build/b/faults && python3 tests/cases/scan_chains_crossed.py build/b/layout/6_final.v build/b/faults/6_final.v && mv build/b/faults/6_final.v build/b/layout/6_final.v"
+command = "make -o build/b/layout/6_final.odb check-scan REVISION=b THREADS=4"
+says = "FAIL scan shift: chain 2 ends at scan_out[5]"
+
+[[fault]]
+name = "sideband_unreset_rtl"
+build = "make -s rtl-copy REVISION=b && patch -p1 -s -d build/b < tests/cases/revision_b_sideband_unreset.patch"
+command = "make check-reset-x REVISION=b THREADS=4"
+says = "FAIL reset x rtl: 91 unknown control outputs over 129 edges, first out_valid"
+
+[[fault]]
+name = "sideband_index_unreset_synthesis"
+build = "make -s rtl-copy REVISION=b && patch -p1 -s -d build/b < tests/cases/revision_b_sideband_index_unreset.patch"
+command = "make check-reset-x-synthesis REVISION=b THREADS=4"
+says = "FAIL reset x synthesis: 91 unknown control outputs over 129 edges, first out_valid"
+
+[[fault]]
+name = "slvt_over_limit"
+needs = ["build/b/layout/6_final.odb"]
+build = "make -f tests/cases/faults.mk FAULT_BUILD=build/b build/b/faults/slvt_over_limit.odb && mv build/b/faults/slvt_over_limit.odb build/b/layout/6_final.odb"
+command = "make -o build/b/layout/6_final.odb check-slvt REVISION=b THREADS=4"
+says = "FAIL slvt share: 36.00%"
+
+[[fault]]
+name = "pin_wrong_half"
+needs = ["build/b/layout/6_final.odb", "build/b/layout/2_floorplan.def"]
+build = "make -f tests/cases/faults.mk FAULT_BUILD=build/b build/b/faults/pin_wrong_half.odb && mv build/b/faults/pin_wrong_half.odb build/b/layout/6_final.odb"
+command = "make -o build/b/layout/6_final.odb check-floorplan-final REVISION=b THREADS=4"
+says = "out_valid at 116.220 um is on the wrong side of the midline"
+
+[[fault]]
+name = "pin_overlap"
+needs = ["build/b/layout/6_final.odb", "build/b/layout/2_floorplan.def"]
+build = "make -f tests/cases/faults.mk FAULT_BUILD=build/b build/b/faults/pin_overlap.odb && mv build/b/faults/pin_overlap.odb build/b/layout/6_final.odb"
+command = "make -o build/b/layout/6_final.odb check-floorplan-final REVISION=b THREADS=4"
+says = "out_valid at 82.032 um overlaps the pin above it"
+
+[[fault]]
+name = "straps_moved"
+build = "mkdir -p build/b/faults && python3 tests/cases/straps_moved.py build/b/layout/6_final_sources.toml build/b/faults/6_final_sources.toml && mv build/b/faults/6_final_sources.toml build/b/layout/6_final_sources.toml"
+command = "make -s -o build/b/layout/6_final.odb feed-points REVISION=b THREADS=4"
+says = "FAIL feed points: signoff/nlc_b.toml differs from build/b/layout/6_final_sources.toml"
+
+[[fault]]
+name = "gate_changed"
+needs = ["build/b/layout/6_final.v", "build/b/synth/nlc.v", "build/b/synth/stages/*"]
+build = "mkdir -p build/b/faults && python3 tests/cases/gate_changed.py build/b/layout/6_final.v build/b/faults/6_final.v && mv build/b/faults/6_final.v build/b/layout/6_final.v"
+command = "make -s -o build/b/layout/6_final.odb -o build/b/synth/nlc.v equiv-final REVISION=b THREADS=4"
+says = "FAIL equivalence: build/b/equiv-final/nlc_logic.v differs from the RTL"
+
+[[fault]]
+name = "lef_pin_moved"
+needs = ["build/b/layout/6_final.def"]
+build = "mkdir -p build/b/faults && python3 tests/cases/lef_pin_moved.py build/b/handoff/nlc.lef build/b/faults/nlc.lef && mv build/b/faults/nlc.lef build/b/handoff/nlc.lef"
+command = "make -s -o build/b/layout/6_final.odb -o build/b/layout/6_final.def -o build/b/handoff/nlc.lef -o build/b/handoff/nlc_SS.lib -o build/b/handoff/pin_order.txt check-lef REVISION=b THREADS=4"
+says = "FAIL lef: pin out_valid is M4 (0.000 81.552 0.084 81.576) in the LEF and M4 (0.000 81.408 0.084 81.432) in the layout"
+
+# The fast view is written with the slow delays, as a session with several
+# corners loaded would write it. The view comparison must then find boundary
+# slacks that read far better through the view than flat.
+[[fault]]
+name = "fast_view_slow_delays"
+needs = ["build/b/layout/6_final.odb", "build/b/handoff/nlc.v", "build/b/handoff/nlc.spef"]
+build = "make -s -f tests/cases/faults.mk FAULT_BUILD=build/b build/b/faults/fast_view_two_corners.lib && mv build/b/faults/fast_view_two_corners.lib build/b/handoff/nlc_FF.lib && rm -rf build/b/views"
+command = "make -s -o build/b/layout/6_final.odb -o build/b/layout/6_final.v -o build/b/layout/6_final.def -o build/b/handoff/nlc.spef -o build/b/handoff/nlc_FF.lib -o build/b/handoff/pin_order.txt check-views REVISION=b THREADS=4"
+says = "FAIL views handoff FF: 232 slacks read more than 8.0 ps better through the view, the most 154.9 ps (out_sym[51] hold)"
+
+# The clock arrival check has no planted fault here: it fails on the
+# revision itself at the slow corner's port register offset, which
+# signoff/pending lists. Its fault input, tests/cases/arrival_mean_moved.py,
+# was run against release 1.0's own tables.
+
+# planted bugs, one for each bench check that was added after the first
+# sign-off, in the patched copy of the RTL
+[[fault]]
+name = "full_queue_drop"
+patch = "tests/cases/full_queue_drop.patch"
+build = "make -s rtl-copy REVISION=b"
+fails = "bench"
+
+[[fault]]
+name = "preload_race_mixed"
+build = "make -s rtl-copy REVISION=b && patch -p1 -s -d build/b < tests/cases/revision_b_preload_race_mixed.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_switch_late"
+build = "make -s rtl-copy REVISION=b && patch -p1 -s -d build/b < tests/cases/revision_b_status_switch_late.patch"
+fails = "bench"
+
+# spare cells: an unlisted flop off the chains, and a spare off its listed place
 [[fault]]
 name = "unlisted_flop_scan"
 needs = ["build/b/layout/6_final.v"]
@@ -127,20 +223,14 @@ says = "FAIL scan shift: 1 of 9176 flops outside the spare list on no chain, suc
 
 [[fault]]
 name = "unlisted_flop_floorplan"
-needs = ["build/b/layout/6_final.odb"]
+needs = ["build/b/layout/6_final.odb", "build/b/layout/2_floorplan.def"]
 build = "make -f tests/cases/faults.mk FAULT_BUILD=build/b build/b/faults/unlisted_flop.odb && mv build/b/faults/unlisted_flop.odb build/b/layout/6_final.odb"
 command = "make -o build/b/layout/6_final.odb check-floorplan-final REVISION=b THREADS=4"
 says = "FAIL scan_flops: 9175 scan flops, 1 others unlisted_flop"
 
 [[fault]]
 name = "spare_moved"
+needs = ["build/b/layout/6_final.def"]
 build = "mkdir -p build/b/faults && python3 tests/cases/spare_moved.py views/b/spares.txt build/b/faults/spares.txt && mv build/b/faults/spares.txt views/b/spares.txt"
 command = "make -s -o build/b/layout/6_final.odb -o build/b/layout/6_final.def check-spares REVISION=b THREADS=4"
 says = "FAIL spares"
-
-[[fault]]
-name = "arrival_mean_moved"
-needs = ["build/b/arrival/SS.txt", "build/b/arrival/TT.txt", "build/b/arrival/FF.txt", "build/arrival/SS.txt", "build/arrival/TT.txt", "build/arrival/FF.txt"]
-build = "python3 tests/cases/arrival_mean_moved.py build/b/arrival build/b/faults/arrival && cp build/b/faults/arrival/*.txt build/b/arrival/"
-command = "python3 scripts/check_arrival.py --reference build/arrival --revision build/b/arrival --corners SS TT FF"
-says = "FAIL clock arrival FF"
