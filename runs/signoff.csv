@@ -27,3 +27,17 @@ nlc_1g2,setup_slack_ns,0.037718
 nlc_1g2,synth_cells,45051
 nlc_1g2,timed_endpoints,38436
 nlc_1g2,wire_length_um,256357
+nlc_b,bench_latency_cycles,22
+nlc_b,bench_symbols_per_cycle,4
+nlc_b,cell_area_um2,7863.15
+nlc_b,core_area_um2,18895.1
+nlc_b,die_area_um2,19530.8
+nlc_b,excepted_endpoints,0
+nlc_b,exceptions,2
+nlc_b,hold_slack_ns,0.012312
+nlc_b,period_ns,1
+nlc_b,power_mw,76.1804
+nlc_b,setup_slack_ns,0.069911
+nlc_b,synth_cells,42541
+nlc_b,timed_endpoints,38512
+nlc_b,wire_length_um,254784
