@@ -232,3 +232,33 @@ revision was built.
      - medium
      - The revision's sign-off target builds release 1.0's layout and hand-off first.
      - the revision's release run from a fresh clone
+   * - B6
+     - Gating 1,121 registers adds 38 clock gates, and the tree builder, held to release 1.0's 25 ps skew bound, then balanced the gated branches into a tree 33 ps later at SS and 15 ps later at FF than release 1.0's.
+     - high
+     - The revision bounds the tree to 30 ps, which comes out early, and a stage of the tree build puts up to two buffers at the root where they bring both means nearer release 1.0's. On the final netlist the tree needed none.
+     - revision B runs 1, 2 and 4; the arrival goals of ``signoff/nlc_b.toml``
+   * - B7
+     - On the wider-bound tree the port registers beside the clock pin clock early at SS: the widest lies 7.4 ps from the mean against release 1.0's 4.6 ps.
+     - medium
+     - The tree stage sizes the leaf buffers of port registers, which brought the widest from 10.4 to 7.4 ps. A tighter bound and moving registers to other leaves gained nothing more, so the offset stays open with its figure.
+     - ``make check-arrival REVISION=b`` (fails at SS, listed in ``signoff/pending``); revision B run 4
+   * - B8
+     - Timing repair and root buffers change both corners' means in nearly the same ratio, but a routed tree whose thresholds change moves the slow corner three times as much as the fast one. Tuning a routed tree by threshold moved the port registers further than the means.
+     - low
+     - Not kept. The thresholds stay as the tree stage and the repairs leave them.
+     - revision B run 3
+   * - B9
+     - Release 1.0's planted RTL faults do not apply on top of the revision's patch, and the bench fault that writes the shadow bank also needs the bank's gate to open.
+     - medium
+     - The revision plants its RTL faults in the patched copy, with patches of its own.
+     - sign-off faults of ``signoff/nlc_b.toml``, 16 of 16 caught
+   * - B10
+     - The shadow bank's reset cannot be seen at the outputs, because every switch follows a full preload, so a shadow gate without its reset term passes every bench run. Release 1.0 has the same blind spot. Some enable terms of the marker unit's gates are equally invisible at the outputs.
+     - low
+     - Open. The enables follow the old load conditions term by term. The patched marker unit, parser, configuration registers and response queue were proved equal to the frozen ones with ``scan_en`` low and from reset, in proofs run once outside the flow and not committed, and the sign-off's RTL check compares the final netlist register by register with the patched RTL.
+     - sign-off ``rtl`` and ``equiv``; ``make equiv-final REVISION=b``
+   * - B11
+     - The layout tool's power recovery by percentage of paths changed no cell on this design.
+     - low
+     - The recovery stage spends the setup slack beyond 30 ps on area and power with the tool's own setting, and keeps hold at its margin.
+     - revision B run 1

@@ -301,3 +301,107 @@ estimate, as for release 1.0. SLVT cells are 10.44% of the standard cells
 at TT than that of release 1.0 (0.71 mW) and 23% higher at SS (1.23 mW).
 The 32 instances take about 2.7 W at SS. The drop leaves the chip grid
 1.8% of the supply at SS, against 1.9% for release 1.0.
+
+Layout revision B
+-----------------
+
+Revision B is a new layout of the 1.0 GHz block that a chip floorplan takes
+in place of release 1.0 with no other change. Function, latency, ports,
+budgets, outline, pins, pin order, supply straps and feed points are those
+of release 1.0, and the sign-off's frozen check holds its pins, pin order
+and outline to release 1.0's final layout. It differs in three ways: 1,121
+idle registers are clocked behind 38 gates of their own, 51 modules of
+spare cells stand ready for a fix in the metal layers, and the power is
+2.46 mW lower. ``make handoff REVISION=b`` builds its views into
+``build/b/handoff``, and the abstract, the timing views, the pin order and
+the spare list are committed in ``views/b/``. Figures come from the
+revision's sign-off run and its power and drop run at SS, recorded in
+``runs/release-1.2.rst``.
+
+Clock
+~~~~~
+
+The revision's tree is built anew for the gated groups and held to release
+1.0's mean arrival, so a top balanced to release 1.0 needs no change for
+the means:
+
+======= ==================== ==================== =========================
+corner  mean clock arrival   release 1.0          port register offset
+======= ==================== ==================== =========================
+SS      218.7 ps             217.3 ps             7.4 ps (release 1.0: 4.6)
+TT      160.0 ps             160.1 ps             3.3 ps (6.8)
+FF      127.0 ps             128.1 ps             4.6 ps (8.6)
+======= ==================== ==================== =========================
+
+At SS the widest port register, ``u_port_out.out_sym[87]``, clocks 7.4 ps
+before the mean, 2.8 ps beyond release 1.0's widest. A top that allowed
+for release 1.0's offsets sees that output launch up to 2.8 ps earlier at
+SS, which takes as much from the hold margin of the register that it feeds
+and adds it to setup. The timing views carry each port register's own
+arrival, so a top timed through them sees it. This is the one figure of the
+clock that exceeds release 1.0's, and it stays open in the project's list. The tree's skew is 23.2 ps and the worst slew at a register pin
+39.1 ps at TT.
+
+Hold inside the block is signed off with +12.3 ps at FF in both modes
+(+14.3 ps in release 1.0), repaired to 12 ps as in the 1.2 GHz grade.
+Through the revision's views the inputs read up to 6.1 ps better in setup
+and up to 6.3 ps better in hold than the sign-off's flat timing, and the
+outputs worse, so a top that times the revision through its views must keep
+7 ps of hold margin at the block's inputs, as for release 1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are 714 cells in 51 modules, 1.5% of the standard cells. Each
+module holds two flops (``DFFHQNx1``), two NAND2, two NOR2, two inverters,
+a BUFx2, an AO22 (the multiplexer, with a spare inverter on its select), an
+XOR2, an AOI21 and an OAI21, with a tie-low cell. 41 modules stand on a
+grid of 5 by 10 over the core, those on or beside an SRAM left out, 6 over
+the configuration unit and 4 over the control logic. ``views/b/spares.txt``
+lists every spare with its cell, place and module, and ``make check-spares
+REVISION=b`` holds the list to the layout.
+
+Every spare input is tied to its module's tie cell and every output is
+open. The spare flops' clock pins are tied too, so spare flops are on no
+scan chain and on no clock net, and they draw no clock power. A fix cuts the
+inputs that it uses from the tie net, wires them and the output in the
+metal layers, and connects a spare flop's clock pin to the leaf of the
+clock tree, or the clock gate, of the registers that it works with. The
+flop is then timed as any register but stays off the scan chains, and the
+scan checks keep exempting it because it is still listed. The fix's RTL
+change names the flop, so that the equivalence proof matches it by name.
+
+Scan
+~~~~
+
+The eight chains are those of release 1.0 in count and length, restitched
+on the revision's tree. Chain 3 of 1,146 flops does not invert, and the
+other seven of 1,147 flops do. ``scan_chains.txt`` of the revision's
+hand-off gives their order. The 102 spare flops are on no chain.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+======================== ====================== ======================
+figure                    TT                     SS
+======================== ====================== ======================
+power, one instance       76.18 mW               71.08 mW
+SRAMs (estimate)          45.0 mW                45.0 mW
+flip-flops                14.43 mW               12.03 mW
+clock tree and gates      4.14 mW                3.32 mW
+hold buffers              1.07 mW                0.91 mW
+logic                     11.57 mW               9.86 mW
+spare cells               0.001 mW               0.006 mW
+leakage                   0.70 mW                1.21 mW
+IR drop, VDD              6.17 mV, 0.88%         6.86 mV, 1.09%
+IR drop, VSS              5.84 mV, 0.83%         6.49 mV, 1.03%
+======================== ====================== ======================
+
+At TT release 1.0 takes 15.70 mW in its flip-flops, 4.75 mW in its clock
+tree and gates, 1.56 mW in hold buffers and 11.65 mW in logic, so the
+revision saves 2.46 mW, 7.3% of what is not the SRAMs' estimate. The
+classes come from ``make power-classes REVISION=b`` on the sign-off's
+per-instance tables, and the SRAM share is the same estimate as for release
+1.0. Leakage is the layout's total, the SRAMs' included. SLVT cells are 0.35% of the standard cells (168 of
+48,591). The 32 instances take about 2.3 W at SS, and the drop leaves the
+chip grid 1.9% of the supply at SS, as for release 1.0.

@@ -499,10 +499,18 @@ Clock arrival
 A top balanced to release 1.0 takes its mean clock arrival (217.3, 160.1 and
 128.1 ps at SS, TT and FF). The revision's mean arrival must stay within
 3 ps of these at each corner, and no port register may lie further from the
-mean than in release 1.0, because a top register that launches into the
-block loses hold by as much as the mean moves. The tree is built anew for
-the gated groups, and a buffer at its root brings its mean to that of
-release 1.0's tree at the same stage.
+mean than in release 1.0 (4.6, 6.8 and 8.6 ps), because a top register that
+launches into the block loses hold by as much as the mean moves.
+
+The gated groups' tree is built to a skew bound of 30 ps instead of 25 ps,
+because release 1.0's bound balanced the gated branches into a tree 33 ps
+late at SS. Up to two buffers between the clock port and the tree bring the
+means at the tree stage to release 1.0's final means plus the shift from
+the tree stage to the routed layout, -11.7 and -7.3 ps at SS and FF, and
+are left out where the tree comes nearer without them. The leaf buffers of
+port registers are then sized to keep their registers within 3.5 and 7.0 ps
+of the mean at the tree stage. Hold is repaired to 12 ps, as in the
+1.2 GHz grade.
 
 Spare cells
 ~~~~~~~~~~~
@@ -536,8 +544,9 @@ over the middle half of their registers. Grid points on an SRAM or within
 Every input of a spare is tied to its module's tie cell and every output is
 left open. The flops' clock pins are tied as well, so that spares draw no
 clock power and stay off the tree and the scan chains. Spare gates and tie
-cells are kept from timing repair. The spares are placed after global
-placement and listed with their cell, place and module in the hand-off.
+cells are kept from timing repair. The spares are placed once the placement
+is legal, legalized with it, and listed with their cell, place and module in
+the hand-off.
 
 A fix that takes a spare flop cuts its clock pin from the tie net and
 connects it to the leaf of the clock tree, or the clock gate, of the
