@@ -215,7 +215,7 @@ revision was built.
    * - B2
      - A reworked tree moves the mean clock arrival, and a top balanced to release 1.0 then loses hold at every input port register by as much as the mean moves.
      - high
-     - The revision's tree is held to release 1.0's means and port register offsets by its own stage of the tree build, and an own check compares both with release 1.0's on the hand-off parasitics. The sign-off configuration has goals on the same figures.
+     - The revision's tree stage brings its means to release 1.0's and sizes the leaves of port registers to keep them near the mean, and an own check compares the means and the port register offsets with release 1.0's on the hand-off parasitics. The sign-off configuration has goals on the means and on the widest offset over the three corners. The slow corner's offset stays open (B7).
      - ``make check-arrival REVISION=b``; sign-off fault ``arrival_mean_moved``; the arrival goals of ``signoff/nlc_b.toml``; revision B runs 1 to 4
    * - B3
      - The gated netlist is smaller, and the floorplan, which sizes the die from the cell area at 46%, would narrow the die by one step of the site grid, so the frozen outline and pins would fail.

@@ -79,3 +79,26 @@ SLVT cells                                 466          168
 The gated groups fell from 1.06 mW to 0.04 mW in the configuration unit
 and by about 0.25 mW in the marker unit. The classes come from
 ``scripts/power_classes.py`` on the sign-off's per-instance table.
+
+The arrival check
+-----------------
+
+``make check-arrival REVISION=b`` measures both layouts on their hand-off
+netlists and parasitics, one corner a session, and fails on the revision:
+
+::
+
+   SS       216.719   217.097   +0.378     322       320    +5.349    -8.126
+   TT       159.378   158.590   -0.788     322       320    +6.373    -3.165
+   FF       127.398   125.815   -1.583     322       320    +8.245    -4.402
+   FAIL clock arrival SS: port register offset -8.126 ps at u_port_out.out_sym[87]$_SDFF_PP0_ (out_sym[87]), wider than the 5.349 ps of release 1.0
+
+(columns: corner, mean of release 1.0 and of the revision, change, port
+registers of each, widest offset of each). Against release 1.0's own
+tables it passes, and with ``tests/cases/arrival_mean_moved.py``, which
+moves the FF mean of a copy of those tables by 5 ps, it fails::
+
+   FAIL clock arrival FF: mean 132.398 ps against 127.398 ps of release 1.0, +5.000 ps (at most 3.0 ps either way)
+
+The revision's configuration has no planted fault for this check, since
+the check already fails on the revision.
