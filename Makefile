@@ -70,11 +70,36 @@ $(RTL) &: $(BUILD)/rtl.sha
 	rm -rf $(BUILD)/rtl
 	mkdir -p $(BUILD)/rtl
 	cp $(FROZEN_RTL) $(BUILD)/rtl/
-	$(if $(RTL_PATCH),patch -p1 -s -d $(BUILD) < $(RTL_PATCH))
+	$(foreach patch,$(RTL_PATCH),patch -p1 -s -d $(BUILD) < $(patch) &&) true
 
 .PHONY: rtl-copy
 rtl-copy: $(RTL)
 endif
+
+# patched copy of the testbench
+# A revision whose function differs from the frozen bench's lists a copy of
+# the bench in its build folder, with its patch from eco/ applied, so that
+# tb/ stays as locked.
+bench_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["bench"]["files"]))' 2>/dev/null)
+ifneq ($(TB_PATCH),)
+FROZEN_TB := $(call bench_files,design.json)
+TB_COPY_FILES := $(call bench_files,$(DESIGN_FILE))
+ifneq ($(sort $(TB_COPY_FILES)),$(sort $(addprefix $(BUILD)/tb/,$(notdir $(FROZEN_TB)))))
+$(error $(DESIGN_FILE) must list the locked bench files under $(BUILD)/tb/)
+endif
+
+$(BUILD)/tb.sha: $(FROZEN_TB) $(TB_PATCH) FORCE
+	$(call stamp,$(call digest,$(FROZEN_TB) $(TB_PATCH),$(FROZEN_TB) $(TB_PATCH)))
+
+$(TB_COPY_FILES) &: $(BUILD)/tb.sha
+	rm -rf $(BUILD)/tb
+	mkdir -p $(BUILD)/tb
+	cp $(FROZEN_TB) $(BUILD)/tb/
+	patch -p1 -s -d $(BUILD) < $(TB_PATCH)
+endif
+
+.PHONY: tb-copy
+tb-copy: $(TB_COPY_FILES)
 
 # synthesis
 SYNTH_INPUTS := $(DESIGN_FILE) $(RTL) $(SDC_FUNC) $(SYNTHESIS_SCRIPT)
@@ -211,10 +236,12 @@ check-grade-placed: $(LAYOUT)/3_place_pins.txt
 # continuous integration
 # Release 1.0 first, then each grade and each revision through placement.
 GRADES := 1g2
-REVISIONS := b
+REVISIONS := b b1
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: equiv early-synth $(if $(GRADE),check-grade-placed,queue-proof)
+CI_STEPS ?= equiv early-synth $(if $(GRADE),check-grade-placed,queue-proof) check-floorplan early-place
+
+ci: $(CI_STEPS) $(TB_COPY_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	$(if $(GRADE)$(REVISION),,for grade in $(GRADES); do $(MAKE) --no-print-directory ci GRADE=$$grade || exit 1; done)
 	$(if $(GRADE)$(REVISION),,for revision in $(REVISIONS); do $(MAKE) --no-print-directory ci REVISION=$$revision || exit 1; done)
@@ -233,7 +260,7 @@ feed-points: $(LAYOUT)/6_final.odb
 # The own checks, the proof of the final netlist and the comparison of the
 # timing views with the sign-off's flat timing run even where the sign-off
 # command fails, and any failure fails the target.
-signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) handoff feed-points
+signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) $(TB_COPY_FILES) handoff feed-points
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(if $(GRADE),$(MAKE) --no-print-directory check-grade || status=1;) \

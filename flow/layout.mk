@@ -100,12 +100,15 @@ FINAL_INPUTS := $(LAYOUT)/5_2_route.odb flow/finish.tcl flow/timing.tcl $(SDC_FU
 $(LAYOUT)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(call digest,$(FINAL_INPUTS),$(LAYOUT_SETTINGS)))
 
+# A revision made on another layout's final database brings its own rule.
+ifeq ($(ECO_LAYOUT),)
 $(LAYOUT)/6_final.odb: $(LAYOUT)/final.sha
 	@start=$$(date +%s); \
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/finish.tcl > $(LAYOUT)/6_final.log 2>&1 \
 		|| { tail -20 $(LAYOUT)/6_final.log; exit 1; }; \
 	echo "final: $$(( $$(date +%s) - start )) s" >> $(LAYOUT)/6_final.log
 	@grep '^final:' $(LAYOUT)/6_final.log
+endif
 
 $(LAYOUT)/6_final.def $(LAYOUT)/6_final.v: $(LAYOUT)/6_final.odb ;
 
@@ -179,5 +182,4 @@ SIGNOFF_INPUTS := $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds
 EQUIV_NETLIST := $(PLACED).v
 EQUIV_SCAN := yes
 
-ci: check-floorplan early-place
 include flow/pictures.mk

@@ -1,0 +1,117 @@
+# layout revision B1 of the 1.0 GHz block: revision B with two sticky STATUS
+# flags made in the metal layers from revision B's spare cells
+include = "signoff/nlc.limits.toml"
+design = "design_b1.json"
+
+# power is signed at TT; the integration notes also give it at SS
+[vars]
+power_corner = "TT"
+build = "build/b1"
+
+# files.synth is the patched RTL synthesized once with the project's script,
+# which the equivalence check compares the changed layout against
+[files]
+synth = "$build/synth/nlc.v"
+def = "$build/layout/6_final.def"
+gds = "$build/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nlc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlc_shift.sdc"]
+
+# base layers, pins, pin order and outline of revision B, whose final layout
+# make builds ahead of this sign-off: a metal-only change
+[frozen]
+start = "build/b/layout/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+# hold target of the specification, for a block timed flat at the chip
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+# power recovered from release 1.0's 78.64 mW at TT
+[[goal]]
+figure = "power_mw"
+max = 76.5
+
+# setup kept for the hand-off extraction's gap and the spread between runs
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.025
+
+# mean clock arrival within 3 ps of release 1.0's (217.33, 160.05 and
+# 128.06 ps), and no port register further from the mean than there
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.21433
+max = 0.22033
+
+[[goal]]
+figure = "clock_arrival_clk_func_TT_ns"
+min = 0.15705
+max = 0.16305
+
+[[goal]]
+figure = "clock_arrival_clk_func_FF_ns"
+min = 0.12506
+max = 0.13106
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0085516
+
+# scan ports carry no function in func; they take the largest functional
+# budget so that no path through them goes untimed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# hand-off views committed for chip integration, written by make commit-views
+[[rebuilt]]
+committed = "views/b1/nlc.lef"
+built = "$build/handoff/nlc.lef"
+
+[[rebuilt]]
+committed = "views/b1/nlc_*.lib"
+built = "$build/handoff/nlc_*.lib"
+
+[[rebuilt]]
+committed = "views/b1/pin_order.txt"
+built = "$build/handoff/pin_order.txt"
+
+[[rebuilt]]
+committed = "views/b1/spares.txt"
+built = "$build/handoff/spares.txt"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# feed points where the chip's M8 pairs cross the block's M7 straps, every
+# 10.8 um; written by the finishing stage of the layout flow into
+# build/b1/layout/6_final_sources.toml and copied here
+[power]
+corner = "$power_corner"
+sources.VSS = [["M7", 2.714, 5.400], ["M7", 2.714, 16.200], ["M7", 2.714, 27.000], ["M7", 2.714, 37.800], ["M7", 2.714, 48.600], ["M7", 2.714, 59.400], ["M7", 2.714, 70.200], ["M7", 2.714, 81.000], ["M7", 2.714, 91.800], ["M7", 2.714, 102.600], ["M7", 2.714, 113.400], ["M7", 2.714, 124.200], ["M7", 2.714, 135.000], ["M7", 2.714, 145.800], ["M7", 2.714, 156.600], ["M7", 2.714, 167.400], ["M7", 2.714, 178.200], ["M7", 2.714, 189.000], ["M7", 10.814, 5.400], ["M7", 10.814, 16.200], ["M7", 10.814, 27.000], ["M7", 10.814, 37.800], ["M7", 10.814, 48.600], ["M7", 10.814, 59.400], ["M7", 10.814, 70.200], ["M7", 10.814, 81.000], ["M7", 10.814, 91.800], ["M7", 10.814, 102.600], ["M7", 10.814, 113.400], ["M7", 10.814, 124.200], ["M7", 10.814, 135.000], ["M7", 10.814, 145.800], ["M7", 10.814, 156.600], ["M7", 10.814, 167.400], ["M7", 10.814, 178.200], ["M7", 10.814, 189.000], ["M7", 13.514, 5.400], ["M7", 13.514, 16.200], ["M7", 13.514, 27.000], ["M7", 13.514, 37.800], ["M7", 13.514, 48.600], ["M7", 13.514, 59.400], ["M7", 13.514, 70.200], ["M7", 13.514, 81.000], ["M7", 13.514, 91.800], ["M7", 13.514, 102.600], ["M7", 13.514, 113.400], ["M7", 13.514, 124.200], ["M7", 13.514, 135.000], ["M7", 13.514, 145.800], ["M7", 13.514, 156.600], ["M7", 13.514, 167.400], ["M7", 13.514, 178.200], ["M7", 13.514, 189.000], ["M7", 16.214, 5.400], ["M7", 16.214, 16.200], ["M7", 16.214, 27.000], ["M7", 16.214, 37.800], ["M7", 16.214, 48.600], ["M7", 16.214, 59.400], ["M7", 16.214, 70.200], ["M7", 16.214, 81.000], ["M7", 16.214, 91.800], ["M7", 16.214, 102.600], ["M7", 16.214, 113.400], ["M7", 16.214, 124.200], ["M7", 16.214, 135.000], ["M7", 16.214, 145.800], ["M7", 16.214, 156.600], ["M7", 16.214, 167.400], ["M7", 16.214, 178.200], ["M7", 16.214, 189.000], ["M7", 24.314, 5.400], ["M7", 24.314, 16.200], ["M7", 24.314, 27.000], ["M7", 24.314, 37.800], ["M7", 24.314, 48.600], ["M7", 24.314, 59.400], ["M7", 24.314, 70.200], ["M7", 24.314, 81.000], ["M7", 24.314, 91.800], ["M7", 24.314, 102.600], ["M7", 24.314, 113.400], ["M7", 24.314, 124.200], ["M7", 24.314, 135.000], ["M7", 24.314, 145.800], ["M7", 24.314, 156.600], ["M7", 24.314, 167.400], ["M7", 24.314, 178.200], ["M7", 24.314, 189.000], ["M7", 35.114, 5.400], ["M7", 35.114, 16.200], ["M7", 35.114, 27.000], ["M7", 35.114, 37.800], ["M7", 35.114, 48.600], ["M7", 35.114, 59.400], ["M7", 35.114, 70.200], ["M7", 35.114, 81.000], ["M7", 35.114, 91.800], ["M7", 35.114, 102.600], ["M7", 35.114, 113.400], ["M7", 35.114, 124.200], ["M7", 35.114, 135.000], ["M7", 35.114, 145.800], ["M7", 35.114, 156.600], ["M7", 35.114, 167.400], ["M7", 35.114, 178.200], ["M7", 35.114, 189.000], ["M7", 45.914, 5.400], ["M7", 45.914, 16.200], ["M7", 45.914, 27.000], ["M7", 45.914, 37.800], ["M7", 45.914, 48.600], ["M7", 45.914, 59.400], ["M7", 45.914, 70.200], ["M7", 45.914, 81.000], ["M7", 45.914, 91.800], ["M7", 45.914, 102.600], ["M7", 45.914, 113.400], ["M7", 45.914, 124.200], ["M7", 45.914, 135.000], ["M7", 45.914, 145.800], ["M7", 45.914, 156.600], ["M7", 45.914, 167.400], ["M7", 45.914, 178.200], ["M7", 45.914, 189.000], ["M7", 56.714, 5.400], ["M7", 56.714, 16.200], ["M7", 56.714, 27.000], ["M7", 56.714, 37.800], ["M7", 56.714, 48.600], ["M7", 56.714, 59.400], ["M7", 56.714, 70.200], ["M7", 56.714, 81.000], ["M7", 56.714, 91.800], ["M7", 56.714, 102.600], ["M7", 56.714, 113.400], ["M7", 56.714, 124.200], ["M7", 56.714, 135.000], ["M7", 56.714, 145.800], ["M7", 56.714, 156.600], ["M7", 56.714, 167.400], ["M7", 56.714, 178.200], ["M7", 56.714, 189.000], ["M7", 67.514, 5.400], ["M7", 67.514, 16.200], ["M7", 67.514, 27.000], ["M7", 67.514, 37.800], ["M7", 67.514, 48.600], ["M7", 67.514, 59.400], ["M7", 67.514, 70.200], ["M7", 67.514, 81.000], ["M7", 67.514, 91.800], ["M7", 67.514, 102.600], ["M7", 67.514, 113.400], ["M7", 67.514, 124.200], ["M7", 67.514, 135.000], ["M7", 67.514, 145.800], ["M7", 67.514, 156.600], ["M7", 67.514, 167.400], ["M7", 67.514, 178.200], ["M7", 67.514, 189.000], ["M7", 78.314, 5.400], ["M7", 78.314, 16.200], ["M7", 78.314, 27.000], ["M7", 78.314, 37.800], ["M7", 78.314, 48.600], ["M7", 78.314, 59.400], ["M7", 78.314, 70.200], ["M7", 78.314, 81.000], ["M7", 78.314, 91.800], ["M7", 78.314, 102.600], ["M7", 78.314, 113.400], ["M7", 78.314, 124.200], ["M7", 78.314, 135.000], ["M7", 78.314, 145.800], ["M7", 78.314, 156.600], ["M7", 78.314, 167.400], ["M7", 78.314, 178.200], ["M7", 78.314, 189.000], ["M7", 89.114, 5.400], ["M7", 89.114, 16.200], ["M7", 89.114, 27.000], ["M7", 89.114, 37.800], ["M7", 89.114, 48.600], ["M7", 89.114, 59.400], ["M7", 89.114, 70.200], ["M7", 89.114, 81.000], ["M7", 89.114, 91.800], ["M7", 89.114, 102.600], ["M7", 89.114, 113.400], ["M7", 89.114, 124.200], ["M7", 89.114, 135.000], ["M7", 89.114, 145.800], ["M7", 89.114, 156.600], ["M7", 89.114, 167.400], ["M7", 89.114, 178.200], ["M7", 89.114, 189.000]]
+sources.VDD = [["M7", 3.482, 6.168], ["M7", 3.482, 16.968], ["M7", 3.482, 27.768], ["M7", 3.482, 38.568], ["M7", 3.482, 49.368], ["M7", 3.482, 60.168], ["M7", 3.482, 70.968], ["M7", 3.482, 81.768], ["M7", 3.482, 92.568], ["M7", 3.482, 103.368], ["M7", 3.482, 114.168], ["M7", 3.482, 124.968], ["M7", 3.482, 135.768], ["M7", 3.482, 146.568], ["M7", 3.482, 157.368], ["M7", 3.482, 168.168], ["M7", 3.482, 178.968], ["M7", 3.482, 189.768], ["M7", 11.582, 6.168], ["M7", 11.582, 16.968], ["M7", 11.582, 27.768], ["M7", 11.582, 38.568], ["M7", 11.582, 49.368], ["M7", 11.582, 60.168], ["M7", 11.582, 70.968], ["M7", 11.582, 81.768], ["M7", 11.582, 92.568], ["M7", 11.582, 103.368], ["M7", 11.582, 114.168], ["M7", 11.582, 124.968], ["M7", 11.582, 135.768], ["M7", 11.582, 146.568], ["M7", 11.582, 157.368], ["M7", 11.582, 168.168], ["M7", 11.582, 178.968], ["M7", 11.582, 189.768], ["M7", 14.282, 6.168], ["M7", 14.282, 16.968], ["M7", 14.282, 27.768], ["M7", 14.282, 38.568], ["M7", 14.282, 49.368], ["M7", 14.282, 60.168], ["M7", 14.282, 70.968], ["M7", 14.282, 81.768], ["M7", 14.282, 92.568], ["M7", 14.282, 103.368], ["M7", 14.282, 114.168], ["M7", 14.282, 124.968], ["M7", 14.282, 135.768], ["M7", 14.282, 146.568], ["M7", 14.282, 157.368], ["M7", 14.282, 168.168], ["M7", 14.282, 178.968], ["M7", 14.282, 189.768], ["M7", 16.982, 6.168], ["M7", 16.982, 16.968], ["M7", 16.982, 27.768], ["M7", 16.982, 38.568], ["M7", 16.982, 49.368], ["M7", 16.982, 60.168], ["M7", 16.982, 70.968], ["M7", 16.982, 81.768], ["M7", 16.982, 92.568], ["M7", 16.982, 103.368], ["M7", 16.982, 114.168], ["M7", 16.982, 124.968], ["M7", 16.982, 135.768], ["M7", 16.982, 146.568], ["M7", 16.982, 157.368], ["M7", 16.982, 168.168], ["M7", 16.982, 178.968], ["M7", 16.982, 189.768], ["M7", 25.082, 6.168], ["M7", 25.082, 16.968], ["M7", 25.082, 27.768], ["M7", 25.082, 38.568], ["M7", 25.082, 49.368], ["M7", 25.082, 60.168], ["M7", 25.082, 70.968], ["M7", 25.082, 81.768], ["M7", 25.082, 92.568], ["M7", 25.082, 103.368], ["M7", 25.082, 114.168], ["M7", 25.082, 124.968], ["M7", 25.082, 135.768], ["M7", 25.082, 146.568], ["M7", 25.082, 157.368], ["M7", 25.082, 168.168], ["M7", 25.082, 178.968], ["M7", 25.082, 189.768], ["M7", 35.882, 6.168], ["M7", 35.882, 16.968], ["M7", 35.882, 27.768], ["M7", 35.882, 38.568], ["M7", 35.882, 49.368], ["M7", 35.882, 60.168], ["M7", 35.882, 70.968], ["M7", 35.882, 81.768], ["M7", 35.882, 92.568], ["M7", 35.882, 103.368], ["M7", 35.882, 114.168], ["M7", 35.882, 124.968], ["M7", 35.882, 135.768], ["M7", 35.882, 146.568], ["M7", 35.882, 157.368], ["M7", 35.882, 168.168], ["M7", 35.882, 178.968], ["M7", 35.882, 189.768], ["M7", 46.682, 6.168], ["M7", 46.682, 16.968], ["M7", 46.682, 27.768], ["M7", 46.682, 38.568], ["M7", 46.682, 49.368], ["M7", 46.682, 60.168], ["M7", 46.682, 70.968], ["M7", 46.682, 81.768], ["M7", 46.682, 92.568], ["M7", 46.682, 103.368], ["M7", 46.682, 114.168], ["M7", 46.682, 124.968], ["M7", 46.682, 135.768], ["M7", 46.682, 146.568], ["M7", 46.682, 157.368], ["M7", 46.682, 168.168], ["M7", 46.682, 178.968], ["M7", 46.682, 189.768], ["M7", 57.482, 6.168], ["M7", 57.482, 16.968], ["M7", 57.482, 27.768], ["M7", 57.482, 38.568], ["M7", 57.482, 49.368], ["M7", 57.482, 60.168], ["M7", 57.482, 70.968], ["M7", 57.482, 81.768], ["M7", 57.482, 92.568], ["M7", 57.482, 103.368], ["M7", 57.482, 114.168], ["M7", 57.482, 124.968], ["M7", 57.482, 135.768], ["M7", 57.482, 146.568], ["M7", 57.482, 157.368], ["M7", 57.482, 168.168], ["M7", 57.482, 178.968], ["M7", 57.482, 189.768], ["M7", 68.282, 6.168], ["M7", 68.282, 16.968], ["M7", 68.282, 27.768], ["M7", 68.282, 38.568], ["M7", 68.282, 49.368], ["M7", 68.282, 60.168], ["M7", 68.282, 70.968], ["M7", 68.282, 81.768], ["M7", 68.282, 92.568], ["M7", 68.282, 103.368], ["M7", 68.282, 114.168], ["M7", 68.282, 124.968], ["M7", 68.282, 135.768], ["M7", 68.282, 146.568], ["M7", 68.282, 157.368], ["M7", 68.282, 168.168], ["M7", 68.282, 178.968], ["M7", 68.282, 189.768], ["M7", 79.082, 6.168], ["M7", 79.082, 16.968], ["M7", 79.082, 27.768], ["M7", 79.082, 38.568], ["M7", 79.082, 49.368], ["M7", 79.082, 60.168], ["M7", 79.082, 70.968], ["M7", 79.082, 81.768], ["M7", 79.082, 92.568], ["M7", 79.082, 103.368], ["M7", 79.082, 114.168], ["M7", 79.082, 124.968], ["M7", 79.082, 135.768], ["M7", 79.082, 146.568], ["M7", 79.082, 157.368], ["M7", 79.082, 168.168], ["M7", 79.082, 178.968], ["M7", 79.082, 189.768], ["M7", 89.882, 6.168], ["M7", 89.882, 16.968], ["M7", 89.882, 27.768], ["M7", 89.882, 38.568], ["M7", 89.882, 49.368], ["M7", 89.882, 60.168], ["M7", 89.882, 70.968], ["M7", 89.882, 81.768], ["M7", 89.882, 92.568], ["M7", 89.882, 103.368], ["M7", 89.882, 114.168], ["M7", 89.882, 124.968], ["M7", 89.882, 135.768], ["M7", 89.882, 146.568], ["M7", 89.882, 157.368], ["M7", 89.882, 168.168], ["M7", 89.882, 178.968], ["M7", 89.882, 189.768]]
