@@ -172,9 +172,12 @@ equiv: $(EQUIV)/proved
 
 # equivalence of the final routed netlist with the RTL
 # Fill and tap cells carry no logic and are taken out of the netlist first.
+# The stages of the synthesis that the layout was made from serve as hints,
+# which for a change made on another layout's database are that layout's.
 EQUIV_FINAL := $(BUILD)/equiv-final
 FINAL_LOGIC_NETLIST := $(EQUIV_FINAL)/$(TOP)_logic.v
-EQUIV_FINAL_INPUTS := $(DESIGN_FILE) $(RTL) $(FINAL_LOGIC_NETLIST) $(SYNTH_NETLIST) $(EQUIVALENCE_JOB) tools/tools.mk
+LAYOUT_SYNTH ?= $(SYNTH)
+EQUIV_FINAL_INPUTS := $(DESIGN_FILE) $(RTL) $(FINAL_LOGIC_NETLIST) $(LAYOUT_SYNTH)/$(TOP).v $(EQUIVALENCE_JOB) tools/tools.mk
 
 $(FINAL_LOGIC_NETLIST): $(LAYOUT)/6_final.v
 	mkdir -p $(@D)
@@ -186,7 +189,7 @@ $(EQUIV_FINAL)/inputs.sha: $(EQUIV_FINAL_INPUTS) FORCE
 
 $(EQUIV_FINAL)/proved: $(EQUIV_FINAL)/inputs.sha
 	$(check_rtl)
-	$(call EQUIVALENCE,$(FINAL_LOGIC_NETLIST),$(SYNTH)/stages,$(SYNTH)/liberty.txt,$(EQUIV_FINAL)/run,yes)
+	$(call EQUIVALENCE,$(FINAL_LOGIC_NETLIST),$(LAYOUT_SYNTH)/stages,$(SYNTH)/liberty.txt,$(EQUIV_FINAL)/run,yes)
 	cp $< $@
 
 equiv-final: $(EQUIV_FINAL)/proved
@@ -267,8 +270,10 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) $(TB_COPY_FILES) handoff feed-points
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory views-signoff || status=1; \
+	$(foreach target,$(SIGNOFF_STEPS),$(MAKE) --no-print-directory $(target) || status=1;) \
 	exit $$status
 include scripts/checks.mk
 include scripts/views.mk
+-include scripts/proofs.mk
 -include scripts/arrival.mk
 -include scripts/power.mk

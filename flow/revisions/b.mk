@@ -4,6 +4,10 @@ DESIGN_FILE := design_b.json
 SIGNOFF_NAME := nlc_b
 VIEWS_FOLDER := views/b
 CI_CHECKS := lock,design,bench
+CI_STEPS := equiv early-synth queue-proof gating-proofs check-floorplan early-place
+
+# the patched units against the frozen ones, in CI and in the sign-off target
+SIGNOFF_STEPS := gating-proofs
 LAYOUT_PICTURE := doc/layout-b.png
 REVISION_RULES := flow/revisions/b_rules.mk
 

@@ -19,9 +19,15 @@ TB_PATCH := eco/b1/tb.patch
 CI_CHECKS := lock,design,bench
 CI_STEPS := rtl-copy config-proof
 
-# the layout is revision B's final database with the change made in metal
+# the proof and the slack of the touched paths, in the sign-off target
+SIGNOFF_STEPS := config-proof eco-paths
+
+# the layout is revision B's final database with the change made in metal,
+# so its outline and floorplan are revision B's, which keeps release 1.0's
 ECO_LAYOUT := yes
 ECO_START := build/b/layout/6_final
+GRADE_LAYOUT_ENV := DIE_WIDTH=98.82
+LAYOUT_SYNTH := build/b/synth
 
 # spare cells: the free ones, and those that the change uses with the
 # function that each now serves
