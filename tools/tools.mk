@@ -49,3 +49,30 @@ cd "$$(realpath $(4))" && eqcheck --config job.yaml > verdict.log 2>&1; \
 	*) echo "FAIL equivalence: no verdict on $(1) (exit $$status), see $(4)/verdict.log" ;; \
 	esac; exit $$status
 endef
+
+# equivalence of two netlists: $(call NETLIST_EQUIVALENCE,GOLDEN,CANDIDATE,LIBERTY,FOLDER)
+# CANDIDATE, a stitched layout netlist, is proved against GOLDEN, a netlist
+# of the same RTL, with the libraries listed in the file LIBERTY. The scan
+# enable is held low and scan_out is taken off both.
+EQUIVALENCE_NETLISTS_JOB := tools/equiv_netlists.yaml
+
+define NETLIST_EQUIVALENCE
+rm -rf $(4)
+mkdir -p $(4)/in
+for pair in "$(1) golden" "$(2) netlist"; do \
+	set -- $$pair; \
+	perl -0777 -pe 's/^(module\s+\w+\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(",", $$2)) . $$3/mse; \
+		s/^(\s*)output(\s*\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' $$1 > $(4)/in/$$2.v \
+	&& ! grep -q '^\s*output.*\bscan_out\b' $(4)/in/$$2.v || exit 1; \
+done
+sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' \
+	-e "s|@LIBERTY@|$(foreach lib,$(shell cat $(3)),'$(lib)',)|" -e 's|,]|]|' \
+	$(EQUIVALENCE_NETLISTS_JOB) > $(4)/job.yaml
+cd "$$(realpath $(4))" && eqcheck --config job.yaml > verdict.log 2>&1; \
+	status=$$?; grep 'Verdict:' verdict.log || tail -20 verdict.log; \
+	case $$status in \
+	0) echo "PASS equivalence: $(2) proved equal to $(1)" ;; \
+	1) echo "FAIL equivalence: $(2) differs from $(1), see $(4)/verdict.log" ;; \
+	*) echo "FAIL equivalence: no verdict on $(2) (exit $$status), see $(4)/verdict.log" ;; \
+	esac; exit $$status
+endef
