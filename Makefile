@@ -273,6 +273,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) $(TB_COPY_FILES) handoff feed-points
 	$(foreach target,$(SIGNOFF_STEPS),$(MAKE) --no-print-directory $(target) || status=1;) \
 	exit $$status
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/views.mk
 -include scripts/proofs.mk
 -include scripts/arrival.mk

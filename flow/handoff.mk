@@ -52,25 +52,30 @@ $(HANDOFF)/pin_order.txt: $(LAYOUT)/6_final.def scripts/pin_order.py
 	python3 scripts/pin_order.py $< > $@
 
 # scan chains in shift order
-$(HANDOFF)/scan_chains.txt: $(HANDOFF)/nlc.v $(SYNTH)/liberty.txt scripts/scan_chains.py scripts/liberty.py $(SPARE_LIST)
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/nlc.v $(SYNTH)/liberty.txt scripts/scan_chains.py scripts/liberty.py $(SPARE_LIST) \
+		$(SPARE_USED_LIST)
 	mkdir -p $(HANDOFF)/scan
-	python3 scripts/scan_chains.py $< $(SYNTH)/liberty.txt $(HANDOFF)/scan --order $@ $(if $(SPARE_LIST),--spares $(SPARE_LIST))
+	python3 scripts/scan_chains.py $< $(SYNTH)/liberty.txt $(HANDOFF)/scan --order $@ $(if $(SPARE_LIST),--spares $(SPARE_LIST))$(if \
+		$(SPARE_USED_LIST), --spares-used $(SPARE_USED_LIST))
 
 # spare cells with their cell, place and module, for a layout that has them
+# A change in the metal layers writes its free and used lists together.
+ifeq ($(SPARE_USED_LIST),)
 $(HANDOFF)/spares.txt: $(LAYOUT)/6_final.def scripts/spare_list.py
 	mkdir -p $(@D)
 	python3 scripts/spare_list.py $< $@
+endif
 
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nlc_$(corner).lib) \
 	$(addprefix $(HANDOFF)/,nlc.lef nlc.spef nlc.v nlc.sdc nlc_shift.sdc nlc.gds pin_order.txt scan_chains.txt) \
-	$(if $(SPARE_LIST),$(HANDOFF)/spares.txt)
+	$(if $(SPARE_LIST),$(HANDOFF)/spares.txt) $(if $(SPARE_USED_LIST),$(HANDOFF)/spares_used.txt)
 
 handoff: $(HANDOFF_VIEWS)
 
 # committed copies of the views that chip integration reads first
 # The sign-off's rebuilt check compares them with the views just built.
 COMMITTED_VIEWS := $(addprefix $(VIEWS_FOLDER)/,nlc.lef nlc_SS.lib nlc_TT.lib nlc_FF.lib pin_order.txt) \
-	$(if $(SPARE_LIST),$(VIEWS_FOLDER)/spares.txt)
+	$(if $(SPARE_LIST),$(VIEWS_FOLDER)/spares.txt) $(if $(SPARE_USED_LIST),$(VIEWS_FOLDER)/spares_used.txt)
 
 .PHONY: commit-views
 

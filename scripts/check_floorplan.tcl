@@ -328,15 +328,21 @@ proc buffered_loads {net} {
 
 # spare cells
 # Where SPARE_LIST names a list, exactly its flops are exempt from the
-# chains. Each listed cell must be in the database as listed, so that a
-# stale list fails.
-set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
-set spares {}
-set spare_misses {}
-set listed 0
-if {$spare_list ne "" && [catch {open $spare_list} file]} {
-    lappend spare_misses "cannot read $spare_list"
-} elseif {$spare_list ne ""} {
+# chains, and with SPARE_USED_LIST those of the spares that a change in the
+# metal layers uses as well. Each listed cell must be in the database as
+# listed, so that a stale list fails. A used spare is checked as a spare by
+# the name that it had before the change.
+proc read_spares {path used} {
+    set found {}
+    set misses {}
+    set listed 0
+    if {[catch {open $path} file]} {
+        return [list 0 {} [list "cannot read $path"]]
+    }
+    set pattern {^(\S+)\s+(\S+)\s+-?[0-9]+\.[0-9]{3}\s+-?[0-9]+\.[0-9]{3}\s+\S+$}
+    if {$used} {
+        set pattern {^(\S+)\s+(\S+)\s+-?[0-9]+\.[0-9]{3}\s+-?[0-9]+\.[0-9]{3}\s+\S+\s+(\S+)(?:\s+[^\s=|]+=\S+)*\s+\|\s+\S.*$}
+    }
     set number 0
     while {[gets $file line] >= 0} {
         incr number
@@ -345,32 +351,61 @@ if {$spare_list ne "" && [catch {open $spare_list} file]} {
             continue
         }
         incr listed
-        if {![regexp {^(\S+)\s+(\S+)\s+-?[0-9]+\.[0-9]{3}\s+-?[0-9]+\.[0-9]{3}\s+\S+$} $line -> name cell]} {
-            lappend spare_misses "line $number cannot be read"
+        set original ""
+        if {![regexp $pattern $line -> name cell original]} {
+            lappend misses "line $number cannot be read"
             continue
         }
-        set inst [$block findInst $name]
+        if {!$used} {
+            set original $name
+        }
+        set inst [$::block findInst $name]
         if {$inst eq "NULL"} {
-            lappend spare_misses "$name is not in the database"
+            lappend misses "$name is not in the database"
         } elseif {[[$inst getMaster] getName] ne $cell} {
-            lappend spare_misses "$name is [[$inst getMaster] getName], listed as $cell"
+            lappend misses "$name is [[$inst getMaster] getName], listed as $cell"
         } elseif {![regexp {^(DFFHQNx|NAND[0-9]|NOR[0-9]|INVx|BUFx|AO22x|XN?OR2x|AOI[0-9]|OAI[0-9]|TIELOx)\w*_ASAP7_75t_} $cell]} {
-            lappend spare_misses "$name is a $cell, of no spare kind"
-        } elseif {![regexp {^spare(_[a-z]+)*_[0-9]+_[0-9]+_[a-z]+[0-9]*$} $name]} {
-            lappend spare_misses "$name is not named as a spare"
+            lappend misses "$name is a $cell, of no spare kind"
+        } elseif {![regexp {^spare(_[a-z]+)*_[0-9]+_[0-9]+_[a-z]+[0-9]*$} $original]} {
+            lappend misses [expr {$used ? "$name was $original, not named as a spare" : "$name is not named as a spare"}]
         } else {
-            dict set spares $name 1
+            dict set found $name 1
         }
     }
     close $file
     if {!$listed} {
-        lappend spare_misses "no cells in $spare_list"
+        lappend misses "no cells in $path"
+    }
+    return [list $listed $found $misses]
+}
+
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+set spare_used_list [expr {[info exists ::env(SPARE_USED_LIST)] ? $::env(SPARE_USED_LIST) : ""}]
+set spares {}
+set spare_misses {}
+set listed 0
+if {$spare_list ne ""} {
+    lassign [read_spares $spare_list 0] listed spares spare_misses
+}
+set used_spares {}
+set used_misses {}
+set used_listed 0
+if {$spare_used_list ne ""} {
+    lassign [read_spares $spare_used_list 1] used_listed used_spares used_misses
+    if {$spare_list eq ""} {
+        lappend used_misses "no SPARE_LIST beside it"
+    }
+    foreach name [dict keys $used_spares] {
+        if {[dict exists $spares $name]} {
+            lappend used_misses "$name is in both lists"
+        }
     }
 }
 
 set flops {}
 set plain_flops {}
 set exempt 0
+set used_exempt 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match SDFH* $master_name]} {
@@ -378,6 +413,8 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master_name]} {
         if {[dict exists $spares [$inst getName]]} {
             incr exempt
+        } elseif {[dict exists $used_spares [$inst getName]]} {
+            incr used_exempt
         } else {
             lappend plain_flops [$inst getName]
         }
@@ -386,6 +423,10 @@ foreach inst [$block getInsts] {
 if {$spare_list ne ""} {
     result [expr {$listed && ![llength $spare_misses]}] spare_list \
         "[dict size $spares] of $listed listed cells found as listed, $exempt spare flops exempted from the chains [lrange $spare_misses 0 3]"
+}
+if {$spare_used_list ne ""} {
+    result [expr {$used_listed && ![llength $used_misses]}] spare_used_list \
+        "[dict size $used_spares] of $used_listed used spares found as listed, $used_exempt of them flops exempted from the chains [lrange $used_misses 0 3]"
 }
 result [expr {![llength $plain_flops]}] scan_flops \
     "[dict size $flops] scan flops, [llength $plain_flops] others [lrange $plain_flops 0 4]"

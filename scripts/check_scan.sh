@@ -17,12 +17,18 @@ fail() {
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -f "$liberty_list" ] || fail "no Liberty list $liberty_list"
 
-# spare flops, exempt from the chains where SPARE_LIST names a list
+# spare flops, exempt from the chains where SPARE_LIST and SPARE_USED_LIST name lists
 spare_list=${SPARE_LIST:-}
 spares=()
 if [ -n "$spare_list" ]; then
     [ -f "$spare_list" ] || fail "no spare list $spare_list"
     spares=(--spares "$spare_list")
+fi
+spare_used_list=${SPARE_USED_LIST:-}
+if [ -n "$spare_used_list" ]; then
+    [ -n "$spare_list" ] || fail "a used spare list $spare_used_list without SPARE_LIST"
+    [ -f "$spare_used_list" ] || fail "no used spare list $spare_used_list"
+    spares+=(--spares-used "$spare_used_list")
 fi
 
 rm -rf "$folder"

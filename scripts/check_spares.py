@@ -61,6 +61,46 @@ def read_list(path):
     return entries
 
 
+# entries of a used list: name, cell, x and y in nm, module, spare name,
+# net of each pin (None where open) and function
+def read_used_list(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ListError(f'cannot read the used spare list {path} ({error.strerror})')
+    entries = {}
+    originals = set()
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith('#'):
+            continue
+        words = text.split()
+        bar = words.index('|') if '|' in words else -1
+        match = LINE.fullmatch(' '.join(words[:5]))
+        pins = [word.partition('=') for word in words[6:bar]]
+        if bar < 6 or bar == len(words) - 1 or not match or not all(pin and net for pin, _, net in pins):
+            raise ListError(f'{path} line {number} cannot be read: "{text}"')
+        name, cell, x_um, y_um, module = match.groups()
+        original = words[5]
+        if name in entries:
+            raise ListError(f'{path} line {number} lists {name} a second time')
+        if original in originals:
+            raise ListError(f'{path} line {number} uses the spare {original} a second time')
+        connections = {}
+        for pin, _, net in pins:
+            if pin in connections:
+                raise ListError(f'{path} line {number} gives pin {pin} of {name} twice')
+            connections[pin] = None if net == '-' else net
+        originals.add(original)
+        entries[name] = {
+            'cell': cell, 'x': int(Decimal(x_um) * 1000), 'y': int(Decimal(y_um) * 1000), 'module': module,
+            'original': original, 'pins': connections, 'function': ' '.join(words[bar + 1:]),
+        }
+    if not entries:
+        raise ListError(f'the used spare list {path} holds no instances')
+    return entries
+
+
 def microns(nm):
     return f'{nm / 1000:.3f}'
 
@@ -98,7 +138,7 @@ def section(text, name, path):
     return text[start.end():end].split(';')
 
 
-def read_def(path):
+def read_def(path, used=()):
     try:
         text = open(path).read()
     except OSError as error:
@@ -115,7 +155,7 @@ def read_def(path):
         if len(words) < 3 or words[0] != '-':
             continue
         masters[words[1]] = words[2]
-        if not words[1].startswith('spare_'):
+        if not words[1].startswith('spare_') and words[1] not in used:
             continue
         place = re.search(r'\+\s*(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\))?', statement)
         status = place[1] if place else 'UNPLACED'
@@ -133,7 +173,7 @@ def read_def(path):
         if len(words) < 2 or words[0] != '-':
             continue
         pins = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head)
-        if any(instance.startswith('spare_') for instance, _ in pins):
+        if any(instance in spares for instance, _ in pins):
             nets[words[1]] = {'pins': pins, 'clock': bool(re.search(r'\+\s*USE\s+CLOCK\b', '+' + rest))}
     return masters, spares, nets
 
@@ -151,19 +191,36 @@ class Layout:
         for value in nets.values():
             value['clock'] = value['clock'] or any(
                 instance == 'PIN' and pin == clock_port
-                or not instance.startswith('spare_') and self.pin(instance, pin).get('use') == 'CLOCK'
+                or instance not in spares and self.pin(instance, pin).get('use') == 'CLOCK'
                 for instance, pin in value['pins'])
 
     def pin(self, instance, pin):
         return self.cells.get(self.masters.get(instance), {}).get(pin, {})
 
 
-def check(entries, layout):
+def placement(name, cell, x, y, layout):
+    component = layout.spares.get(name)
+    if component is None:
+        return [f'{name} is listed but not in the layout']
+    findings = []
+    if component['cell'] != cell:
+        findings.append(f'{name} is listed as {cell} and is {component["cell"]} in the layout')
+    if component['status'] not in ('PLACED', 'FIXED') or not isinstance(component['origin'], tuple):
+        findings.append(f'{name} is {component["status"].lower()} in the layout, '
+                        f'origin {component["origin"] or "none"}')
+    elif component['origin'] != (x, y):
+        placed_x, placed_y = component['origin']
+        findings.append(f'{name} is listed at {microns(x)} {microns(y)} um '
+                        f'and placed at {microns(placed_x)} {microns(placed_y)} um')
+    return findings
+
+
+def check(entries, layout, used=None):
+    used = used or {}
     findings = []
 
     # the list against the placed components
     for name, (cell, x, y, module) in sorted(entries.items()):
-        component = layout.spares.get(name)
         name_module, kind = name_parts(name)
         if name_module is None:
             findings.append(f'{name} is not named spare_<column>_<row>_<kind><index>')
@@ -171,19 +228,8 @@ def check(entries, layout):
             findings.append(f'{name} is listed in module {module}, its name puts it in {name_module}')
         if kind is not None and kind != cell_kind(cell):
             findings.append(f'{name} is a {cell}, which is not a cell of the {kind} kind')
-        if component is None:
-            findings.append(f'{name} is listed but not in the layout')
-            continue
-        if component['cell'] != cell:
-            findings.append(f'{name} is listed as {cell} and is {component["cell"]} in the layout')
-        if component['status'] not in ('PLACED', 'FIXED') or not isinstance(component['origin'], tuple):
-            findings.append(f'{name} is {component["status"].lower()} in the layout, '
-                            f'origin {component["origin"] or "none"}')
-        elif component['origin'] != (x, y):
-            placed_x, placed_y = component['origin']
-            findings.append(f'{name} is listed at {microns(x)} {microns(y)} um '
-                            f'and placed at {microns(placed_x)} {microns(placed_y)} um')
-    for name in sorted(set(layout.spares) - set(entries)):
+        findings.extend(placement(name, cell, x, y, layout))
+    for name in sorted(set(layout.spares) - set(entries) - set(used)):
         findings.append(f'{name} ({layout.spares[name]["cell"]}) is in the layout but not listed')
 
     # one tie cell a module
@@ -193,11 +239,16 @@ def check(entries, layout):
         modules.add(module)
         if cell_kind(cell) == 'tie':
             ties[module].append(name)
+    for name, entry in used.items():
+        modules.add(entry['module'])
+        if cell_kind(entry['cell']) == 'tie':
+            ties[entry['module']].append(name)
     for module in sorted(modules):
         if len(ties[module]) != 1:
             findings.append(f'module {module} has {len(ties[module])} tie cells')
 
     # every input on its own tie cell, every output open
+    # A used spare may keep inputs on a tie net, where its list says so.
     for name, (_, _, _, module) in sorted(entries.items()):
         if name not in layout.spares:
             continue
@@ -223,13 +274,66 @@ def check(entries, layout):
                 others = [pair for pair in layout.nets[net]['pins'] if pair != (name, pin)]
                 if name == tie:
                     others = [(instance, other) for instance, other in others
-                              if instance not in entries or entries[instance][3] != module
-                              or layout.pin(instance, other).get('direction') != 'INPUT']
+                              if (instance not in entries or entries[instance][3] != module
+                                  or layout.pin(instance, other).get('direction') != 'INPUT')
+                              and (instance not in used or used[instance]['pins'].get(other) != net)]
                 if others:
                     instance, other = others[0]
                     more = f' and {len(others) - 1} more' if len(others) > 1 else ''
                     findings.append(f'{name} {pin} drives {net}, which reaches {instance} {other}{more}')
     return findings, len(modules)
+
+
+# used spares against the layout and the free list
+def check_used(used, entries, layout):
+    findings = []
+    for name, entry in sorted(used.items()):
+        cell, original = entry['cell'], entry['original']
+        module, kind = name_parts(original)
+        if module is None:
+            findings.append(f'{name} uses {original}, which is not named spare_<column>_<row>_<kind><index>')
+        elif module != entry['module']:
+            findings.append(f'{name} is listed in module {entry["module"]}, its spare {original} is in {module}')
+        if kind is not None and kind != cell_kind(cell):
+            findings.append(f'{name} is a {cell}, which is not a cell of the {kind} kind')
+        if name in entries or original in entries:
+            findings.append(f'{name} ({original}) is in the used list and the free list')
+        if original != name and original in layout.masters:
+            findings.append(f'{name} uses {original}, which is still in the layout')
+        findings.extend(placement(name, cell, entry['x'], entry['y'], layout))
+        if name not in layout.spares or layout.spares[name]['cell'] != cell:
+            continue
+        if cell not in layout.cells:
+            findings.append(f'{name}: no LEF view of {cell}')
+            continue
+        pins = {pin for pin, view in layout.cells[cell].items() if view['use'] not in ('POWER', 'GROUND')}
+        for pin in sorted(pins | set(entry['pins'])):
+            if pin not in pins:
+                findings.append(f'{name} is listed with a pin {pin}, which {cell} does not have')
+            elif pin not in entry['pins']:
+                findings.append(f'{name} {pin} is not listed')
+            elif layout.net_of.get((name, pin)) != entry['pins'][pin]:
+                findings.append(f'{name} {pin} is on {layout.net_of.get((name, pin)) or "no net"}, '
+                                f'listed on {entry["pins"][pin] or "no net"}')
+    return findings
+
+
+# both lists against the released list of the revision whose spares are used
+def check_base(base, base_path, entries, used):
+    findings = []
+    found = {name: (cell, x, y, module) for name, (cell, x, y, module) in entries.items()}
+    for name, entry in used.items():
+        found.setdefault(entry['original'], (entry['cell'], entry['x'], entry['y'], entry['module']))
+    for name, listed in sorted(base.items()):
+        if name not in found:
+            findings.append(f'{name} of {base_path} is in neither list')
+        elif found[name] != listed:
+            cell, x, y, _ = found[name]
+            findings.append(f'{name} is listed as {cell} at {microns(x)} {microns(y)} um, {base_path} '
+                            f'has {listed[0]} at {microns(listed[1])} {microns(listed[2])} um')
+    for name in sorted(set(found) - set(base)):
+        findings.append(f'{name} is not a spare of {base_path}')
+    return findings
 
 
 def tie_output(layout, tie):
@@ -244,11 +348,18 @@ def main():
     parser.add_argument('layout_def')
     parser.add_argument('--lef', action='append', required=True, help='cell LEF, once a file')
     parser.add_argument('--clock-port', default='clk')
+    parser.add_argument('--used', help='list of the spares that a change in the metal layers uses')
+    parser.add_argument('--base', help='released spare list of the layout that the change was made on')
     arguments = parser.parse_args()
+    if bool(arguments.used) != bool(arguments.base):
+        print('FAIL spares: a used list needs the released list it was taken from, and the other way round')
+        return 1
 
     try:
         entries = read_list(arguments.spare_list)
-        masters, spares, nets = read_def(arguments.layout_def)
+        used = read_used_list(arguments.used) if arguments.used else {}
+        base = read_list(arguments.base) if arguments.base else {}
+        masters, spares, nets = read_def(arguments.layout_def, used)
         cells = read_lef(arguments.lef)
     except ListError as error:
         print(f'FAIL spares: {error}')
@@ -258,18 +369,29 @@ def main():
         return 1
 
     layout = Layout(masters, spares, nets, cells, arguments.clock_port)
-    findings, modules = check(entries, layout)
+    findings, modules = check(entries, layout, used)
+    if used:
+        findings += check_used(used, entries, layout)
+        findings += check_base(base, arguments.base, entries, used)
     if findings:
         count = f'{len(findings)} finding{"s" if len(findings) > 1 else ""}'
-        print(f'FAIL spares: {count} in {arguments.spare_list} against {arguments.layout_def}')
+        lists = f'{arguments.spare_list} and {arguments.used}' if used else arguments.spare_list
+        print(f'FAIL spares: {count} in {lists} against {arguments.layout_def}')
         for finding in findings[:10]:
             print(f'  {finding}')
         if len(findings) > 10:
             print(f'  and {len(findings) - 10} more')
         return 1
     flops = sum(1 for cell, _, _, _ in entries.values() if cell_kind(cell) == 'dff')
-    print(f'PASS spares: {len(entries)} cells in {modules} modules, {flops} of them flops, placed as listed in '
-          f'{arguments.spare_list}, each input on its own tie cell, each output open, no spare on a clock net')
+    if not used:
+        print(f'PASS spares: {len(entries)} cells in {modules} modules, {flops} of them flops, placed as listed in '
+              f'{arguments.spare_list}, each input on its own tie cell, each output open, no spare on a clock net')
+        return 0
+    used_flops = sum(1 for entry in used.values() if cell_kind(entry['cell']) == 'dff')
+    print(f'PASS spares: the {len(base)} spares of {arguments.base} in {modules} modules, {len(entries)} free '
+          f'and {len(used)} used, {flops} and {used_flops} of them flops; the free ones placed as listed in '
+          f'{arguments.spare_list}, each input on its own tie cell, each output open, none on a clock net; '
+          f'the used ones placed and connected as listed in {arguments.used}')
     return 0
 
 

@@ -22,6 +22,9 @@ TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 # flops the scan checks then exempt. The list is written on request only,
 # because check-spares holds the committed list to the layout.
 SPARE_LIST ?=
+# A change in the metal layers also sets SPARE_USED_LIST to the committed
+# list of the spares that it uses, whose flops are exempt as well.
+SPARE_USED_LIST ?=
 CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
 CHECK_TARGETS := check-scan check-reset-x check-reset-x-synthesis check-slvt check-floorplan-final check-lef
@@ -30,7 +33,7 @@ CHECK_TARGETS := check-scan check-reset-x check-reset-x-synthesis check-slvt che
 
 # Each check is one command, so that checks can run every one of them and
 # report each verdict before it fails.
-SCAN_CHECK = $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )scripts/check_scan.sh $(SCAN_NETLIST) $(LIBERTY_LIST) $(CHECKS)/scan $(CHECK_THREADS) $(MACRO_MODELS)
+SCAN_CHECK = $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )$(if $(SPARE_USED_LIST),SPARE_USED_LIST=$(SPARE_USED_LIST) )scripts/check_scan.sh $(SCAN_NETLIST) $(LIBERTY_LIST) $(CHECKS)/scan $(CHECK_THREADS) $(MACRO_MODELS)
 RESET_CHECK = SIMULATOR='$(SIMULATOR)' scripts/check_reset_x.sh rtl $(CHECKS)/reset-x-rtl \
 	$(KIT_CELL_MODELS) $(RTL) $(MACRO_MODELS)
 RESET_SYNTHESIS_CHECK = SIMULATOR='$(SIMULATOR)' scripts/check_reset_x.sh synthesis $(CHECKS)/reset-x-synthesis \
@@ -40,7 +43,7 @@ SLVT_CHECK = LAYOUT_DATABASE=$(SLVT_DATABASE) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	grep -E '^(PASS|FAIL) slvt share:' $(CHECKS)/slvt.log \
 	|| echo "FAIL slvt share: no verdict (exit $$status), see $(CHECKS)/slvt.log"; \
 	[ $$status -eq 0 ] && grep -q '^PASS slvt share:' $(CHECKS)/slvt.log
-FLOORPLAN_CHECK = CHECK_DATABASE=$(FLOORPLAN_DATABASE) $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+FLOORPLAN_CHECK = CHECK_DATABASE=$(FLOORPLAN_DATABASE) $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )$(if $(SPARE_USED_LIST),SPARE_USED_LIST=$(SPARE_USED_LIST) )$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
 	> $(CHECKS)/floorplan.log 2>&1; status=$$?; grep '^FAIL ' $(CHECKS)/floorplan.log; \
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CHECKS)/floorplan.log | sed 's/^/floorplan and scan of the final layout: /' \
 	|| echo "FAIL floorplan and scan of the final layout: no verdict (exit $$status), see $(CHECKS)/floorplan.log"; \
@@ -48,12 +51,15 @@ FLOORPLAN_CHECK = CHECK_DATABASE=$(FLOORPLAN_DATABASE) $(if $(SPARE_LIST),SPARE_
 LEF_CHECK = python3 scripts/check_lef.py --lef $(ABSTRACT) --def $(FINAL_DEF) --pin-order $(PIN_ORDER) \
 	--technology $(TECH_LEF)
 VIEWS_CHECK = $(MAKE) --no-print-directory -s check-views
-SPARES_CHECK = python3 scripts/check_spares.py $(SPARE_LIST) $(FINAL_DEF) $(addprefix --lef ,$(CELL_LEFS))
+SPARES_CHECK = python3 scripts/check_spares.py $(SPARE_LIST) $(FINAL_DEF) $(addprefix --lef ,$(CELL_LEFS)) \
+	$(if $(SPARE_USED_LIST),--used $(SPARE_USED_LIST) --base $(SPARE_BASE_LIST))
 ARRIVAL_CHECK = $(MAKE) --no-print-directory -s check-arrival
 
 # A layout with spare cells also holds its spare list to the layout and its
-# clock arrival to release 1.0's.
-CHECK_COUNT := $(if $(SPARE_LIST),9,7)
+# clock arrival to release 1.0's, and a change in the metal layers its masks
+# to those of the layout that it was made on.
+MASK_CHECK = $(MAKE) --no-print-directory -s check-masks
+CHECK_COUNT := $(if $(SPARE_LIST),$(if $(ECO_START),10,9),7)
 
 $(CHECK_TARGETS) checks: private override THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS) checks: | $(CHECKS)
@@ -87,7 +93,8 @@ check-spares: $(if $(SPARE_LIST),$(FINAL_DEF))
 spare-list: $(if $(SPARE_LIST),$(FINAL_DEF))
 	$(if $(SPARE_LIST),,$(error spare-list needs a SPARE_LIST))
 	mkdir -p $(dir $(SPARE_LIST))
-	python3 scripts/spare_list.py $< $(SPARE_LIST)
+	python3 scripts/spare_list.py $< $(SPARE_LIST) $(if $(SPARE_USED_LIST),--eco $(SPARE_ECO) \
+		--used $(SPARE_USED_LIST) $(addprefix --lef ,$(CELL_LEFS)))
 
 checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) $(SLVT_DATABASE) $(FLOORPLAN_DATABASE) \
 	$(ABSTRACT) $(FINAL_DEF) $(PIN_ORDER)
@@ -101,5 +108,6 @@ checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) 
 	( $(VIEWS_CHECK) ) || failed=$$((failed + 1)); \
 	$(if $(SPARE_LIST),( $(SPARES_CHECK) ) || failed=$$((failed + 1));) \
 	$(if $(SPARE_LIST),( $(ARRIVAL_CHECK) ) || failed=$$((failed + 1));) \
+	$(if $(ECO_START),( $(MASK_CHECK) ) || failed=$$((failed + 1));) \
 	echo "checks: $$failed of $(CHECK_COUNT) failed"; \
 	[ $$failed -eq 0 ]

@@ -4,7 +4,7 @@ import sys
 from collections import defaultdict
 
 import liberty
-from check_spares import ListError, cell_kind, name_parts, read_list
+from check_spares import ListError, cell_kind, name_parts, read_list, read_used_list
 
 parser = argparse.ArgumentParser(description='trace the scan chains of a flat netlist')
 parser.add_argument('netlist')
@@ -17,6 +17,7 @@ parser.add_argument('--scan-enable-pin', default='SE')
 parser.add_argument('--scan-data-pin', default='SI')
 parser.add_argument('--order', help='file for the flops of each chain in shift order')
 parser.add_argument('--spares', help='spare list, whose flops are exempt from the chains')
+parser.add_argument('--spares-used', help='list of the spares that a change uses, whose flops are exempt too')
 arguments = parser.parse_args()
 
 
@@ -118,13 +119,18 @@ def read_netlist(path):
     return instances, ports, aliases
 
 
+if arguments.spares_used and not arguments.spares:
+    fail(f'the used spare list {arguments.spares_used} comes without the free one')
 instances, ports, aliases = read_netlist(arguments.netlist)
 spares = {}
-if arguments.spares:
-    try:
+used = {}
+try:
+    if arguments.spares:
         spares = read_list(arguments.spares)
-    except ListError as error:
-        fail(error)
+    if arguments.spares_used:
+        used = read_used_list(arguments.spares_used)
+except ListError as error:
+    fail(error)
 paths = [line.strip() for line in open(arguments.liberty_list) if line.strip()]
 cells = liberty.read(paths)
 
@@ -299,8 +305,8 @@ for chain in range(arguments.chains):
 # Exactly the listed instances are exempt, and each must be in the netlist
 # as listed, so that a stale list fails.
 exempt = set()
+masters = {name: master for master, name, _ in instances}
 if arguments.spares:
-    masters = {name: master for master, name, _ in instances}
     for name, (cell, _, _, _) in sorted(spares.items()):
         if name not in masters:
             fail(f'spare list {arguments.spares} names {name}, which is not in the netlist')
@@ -312,6 +318,28 @@ if arguments.spares:
             fail(f'spare list {arguments.spares} lists {name}, which is not named as a spare')
         if name in flops:
             exempt.add(name)
+
+# A used spare flop is renamed to its register, and the list gives the name
+# as the DEF does, with a backslash before each bracket.
+used_exempt = set()
+for listed, entry in sorted(used.items()):
+    name = re.sub(r'\\(.)', r'\1', listed)
+    cell = entry['cell']
+    if name not in masters:
+        fail(f'used spare list {arguments.spares_used} names {name}, which is not in the netlist')
+    if masters[name] != cell:
+        fail(f'used spare list {arguments.spares_used} lists {name} as {cell}, the netlist has {masters[name]}')
+    if cell_kind(cell) is None:
+        fail(f'used spare list {arguments.spares_used} lists {name}, a {cell}, which is no spare kind')
+    if name_parts(entry['original'])[0] is None:
+        fail(f'used spare list {arguments.spares_used} gives {entry["original"]} for {name}, '
+             f'which is not named as a spare')
+    if name in flops:
+        used_exempt.add(name)
+both = sorted(set(spares) & set(used))
+if both:
+    fail(f'{both[0]} is in both spare lists')
+exempt |= used_exempt
 
 off_chain = sorted(set(flops) - set(chain_of) - exempt)
 if off_chain and arguments.spares:
@@ -345,4 +373,8 @@ print(f'scan chains: {chained} flops, each on exactly one of {arguments.chains} 
       f'lengths {" ".join(map(str, lengths))}, '
       f'inverting {" ".join(str(chain) for chain in range(arguments.chains) if inversions[chain]) or "none"}')
 if arguments.spares:
-    print(f'scan chains: {len(exempt)} spare flops exempted, on no chain, of {len(spares)} cells in {arguments.spares}')
+    print(f'scan chains: {len(exempt - used_exempt)} spare flops exempted, on no chain, '
+          f'of {len(spares)} cells in {arguments.spares}')
+if arguments.spares_used:
+    print(f'scan chains: {len(used_exempt)} used spare flops exempted, on no chain, '
+          f'of {len(used)} cells in {arguments.spares_used}')
