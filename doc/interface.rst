@@ -222,6 +222,52 @@ bits        event                              window of read edges
 
 Bits 10:8 read 0 until the first switch has completed.
 
+STATUS flags of layout revision B1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout revision B1 adds two sticky fields to STATUS, made in the metal
+layers of revision B. Release 1.0, the 1.2 GHz grade and revision B read 0
+in bits 12 and 11, and the rest of this document holds for all four layouts.
+
+====== ========= ============================================================
+bits    field     set by
+====== ========= ============================================================
+11      refused   every response whose status is not ``ok``, including both
+                  responses of a one-word packet that aborts an open one
+12      dropped   every valid word outside a packet without ``cfg_in_first``
+====== ========= ============================================================
+
+Reset clears both fields, together with the events of requests and words
+sampled before it, and bits 15:13 still read 0. A STATUS read with status
+``ok`` returns both fields and clears them, so each event is returned by
+exactly one such read. No other request clears them. This includes a STATUS
+read that is refused, which sets bit 11, and a register read of an address
+above 5 whose low three bits are 5 (13, 21 and so on), which is refused with
+``address``.
+
+Unlike the fields of the STATUS timing table, the two flags have no window.
+A STATUS read with read edge R samples and clears them on edge R + 2. It
+returns every event that counts before R + 2, and an event that counts on
+R + 2 or later is kept for the next read. Events count on the edges below,
+with L the edge that samples the word that ends a request (its last word, or
+the first word of the packet that aborts it) and D the edge that samples a
+dropped word.
+
+================================================ ==================
+event                                             counts on edge
+================================================ ==================
+a response whose status is not ``ok``             L + 2
+the same, where the response waits a cycle        L + 3
+a dropped word                                    D + 1
+================================================ ==================
+
+A response waits a cycle when it is the second response of a one-word packet
+that aborts an open one, and when its request ends on the edge after a
+request whose response waited. The response of a packet that a STATUS read's
+first word aborts therefore counts before that read's R + 2, and the read
+returns it. A word dropped on edge R + 1 and a refused request that ends
+there are returned by the next read.
+
 Coefficient memory
 ------------------
 
