@@ -172,12 +172,13 @@ equiv: $(EQUIV)/proved
 
 # equivalence of the final routed netlist with the RTL
 # Fill and tap cells carry no logic and are taken out of the netlist first.
-# The stages of the synthesis that the layout was made from serve as hints,
-# which for a change made on another layout's database are that layout's.
+# A change made on another layout's database has none of the synthesis
+# stages that the proof takes as hints, so its netlist is proved equal to
+# the synthesized netlist of its RTL, and that one to the RTL.
 EQUIV_FINAL := $(BUILD)/equiv-final
 FINAL_LOGIC_NETLIST := $(EQUIV_FINAL)/$(TOP)_logic.v
-LAYOUT_SYNTH ?= $(SYNTH)
-EQUIV_FINAL_INPUTS := $(DESIGN_FILE) $(RTL) $(FINAL_LOGIC_NETLIST) $(LAYOUT_SYNTH)/$(TOP).v $(EQUIVALENCE_JOB) tools/tools.mk
+EQUIV_FINAL_INPUTS := $(DESIGN_FILE) $(RTL) $(FINAL_LOGIC_NETLIST) $(SYNTH_NETLIST) $(EQUIVALENCE_JOB) \
+	$(EQUIVALENCE_NETLISTS_JOB) tools/tools.mk
 
 $(FINAL_LOGIC_NETLIST): $(LAYOUT)/6_final.v
 	mkdir -p $(@D)
@@ -189,7 +190,12 @@ $(EQUIV_FINAL)/inputs.sha: $(EQUIV_FINAL_INPUTS) FORCE
 
 $(EQUIV_FINAL)/proved: $(EQUIV_FINAL)/inputs.sha
 	$(check_rtl)
-	$(call EQUIVALENCE,$(FINAL_LOGIC_NETLIST),$(LAYOUT_SYNTH)/stages,$(SYNTH)/liberty.txt,$(EQUIV_FINAL)/run,yes)
+ifeq ($(ECO_START),)
+	$(call EQUIVALENCE,$(FINAL_LOGIC_NETLIST),$(SYNTH)/stages,$(SYNTH)/liberty.txt,$(EQUIV_FINAL)/run,yes)
+else
+	$(call NETLIST_EQUIVALENCE,$(SYNTH_NETLIST),$(FINAL_LOGIC_NETLIST),$(SYNTH)/liberty.txt,$(EQUIV_FINAL)/layout)
+	$(call EQUIVALENCE,$(SYNTH_NETLIST),$(SYNTH)/stages,$(SYNTH)/liberty.txt,$(EQUIV_FINAL)/run,no)
+endif
 	cp $< $@
 
 equiv-final: $(EQUIV_FINAL)/proved
