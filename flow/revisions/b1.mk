@@ -27,7 +27,6 @@ SIGNOFF_STEPS := config-proof eco-paths
 ECO_LAYOUT := yes
 ECO_START := build/b/layout/6_final
 GRADE_LAYOUT_ENV := DIE_WIDTH=98.82
-LAYOUT_SYNTH := build/b/synth
 
 # spare cells: the free ones, and those that the change uses with the
 # function that each now serves

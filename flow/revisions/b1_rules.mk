@@ -13,6 +13,13 @@ release-layout:
 
 $(ECO_START).odb $(ECO_START).def $(ECO_START).gds $(ECO_START)_sources.toml: revision-b ;
 
+# the floorplan, which the floorplan and scan check sizes the core from
+$(LAYOUT)/2_floorplan.def: $(ECO_START).odb
+	mkdir -p $(@D)
+	cp $(dir $(ECO_START))2_floorplan.def $@
+
+check-floorplan-final checks: $(LAYOUT)/2_floorplan.def
+
 # the change on revision B's final database
 # The first step connects the spares and routes the changed nets in a scratch
 # session that holds every other wire. Their routing is then spliced into
@@ -54,3 +61,14 @@ $(LAYOUT)/6_eco_paths.txt: $(LAYOUT)/6_final.odb flow/eco_paths.tcl
 eco-paths: $(LAYOUT)/6_eco_paths.txt
 
 signoff: revision-b release-layout
+
+# close-up of the change, on request like the layout picture
+CHANGE_PICTURE := doc/layout-b1-change.png
+
+.PHONY: change-picture
+change-picture: $(LAYOUT)/6_final.def flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/$(LAYOUT)/change.png PICTURE_DEF=$(CURDIR)/$< \
+		PICTURE_NETS=$(LAYOUT)/6_eco_nets.txt PICTURE_SPARES=$(LAYOUT)/6_final_eco_spares.txt $(LAYOUT_ENV) \
+		openroad -gui -no_init flow/eco_picture.tcl > $(LAYOUT)/change-picture.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/change-picture.log; exit 1; }
+	pngquant --force --output $(CHANGE_PICTURE) 32 $(LAYOUT)/change.png
