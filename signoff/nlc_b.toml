@@ -234,3 +234,28 @@ needs = ["build/b/layout/6_final.def"]
 build = "mkdir -p build/b/faults && python3 tests/cases/spare_moved.py views/b/spares.txt build/b/faults/spares.txt && mv build/b/faults/spares.txt views/b/spares.txt"
 command = "make -s -o build/b/layout/6_final.odb -o build/b/layout/6_final.def check-spares REVISION=b THREADS=4"
 says = "FAIL spares"
+
+# the proofs of the gated units, each on a gating that loses one term
+[[fault]]
+name = "shadow_gate_unreset"
+build = "make -s rtl-copy REVISION=b && patch -p1 -s -d build/b < tests/cases/revision_b_shadow_gate_unreset.patch"
+command = "make gating-proofs REVISION=b THREADS=4"
+says = "counterexample from reset: out_shadow fails at step 1"
+
+[[fault]]
+name = "marker_gate_term_dropped"
+build = "make -s rtl-copy REVISION=b && patch -p1 -s -d build/b < tests/cases/revision_b_marker_gate_term_dropped.patch"
+command = "make gating-proofs REVISION=b THREADS=4"
+says = "counterexample from reset: out_switch_taken fails at step 9"
+
+[[fault]]
+name = "sideband_gate_open_dropped"
+build = "make -s rtl-copy REVISION=b && patch -p1 -s -d build/b < tests/cases/revision_b_sideband_gate_open_dropped.patch"
+command = "make gating-proofs REVISION=b THREADS=4"
+says = "counterexample from reset: out_read_valid fails at step 5"
+
+[[fault]]
+name = "top_marker_hold_moved"
+build = "make -s rtl-copy REVISION=b && patch -p1 -s -d build/b < tests/cases/revision_b_top_marker_hold_moved.patch"
+command = "make gating-proofs REVISION=b THREADS=4"
+says = "FAIL gating proof nlc: the top differs from release 1.0"

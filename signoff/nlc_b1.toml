@@ -100,6 +100,10 @@ built = "$build/handoff/pin_order.txt"
 committed = "views/b1/spares.txt"
 built = "$build/handoff/spares.txt"
 
+[[rebuilt]]
+committed = "views/b1/spares_used.txt"
+built = "$build/handoff/spares_used.txt"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
@@ -115,3 +119,193 @@ model = ["models/fakeram7_128x64.sv"]
 corner = "$power_corner"
 sources.VSS = [["M7", 2.714, 5.400], ["M7", 2.714, 16.200], ["M7", 2.714, 27.000], ["M7", 2.714, 37.800], ["M7", 2.714, 48.600], ["M7", 2.714, 59.400], ["M7", 2.714, 70.200], ["M7", 2.714, 81.000], ["M7", 2.714, 91.800], ["M7", 2.714, 102.600], ["M7", 2.714, 113.400], ["M7", 2.714, 124.200], ["M7", 2.714, 135.000], ["M7", 2.714, 145.800], ["M7", 2.714, 156.600], ["M7", 2.714, 167.400], ["M7", 2.714, 178.200], ["M7", 2.714, 189.000], ["M7", 10.814, 5.400], ["M7", 10.814, 16.200], ["M7", 10.814, 27.000], ["M7", 10.814, 37.800], ["M7", 10.814, 48.600], ["M7", 10.814, 59.400], ["M7", 10.814, 70.200], ["M7", 10.814, 81.000], ["M7", 10.814, 91.800], ["M7", 10.814, 102.600], ["M7", 10.814, 113.400], ["M7", 10.814, 124.200], ["M7", 10.814, 135.000], ["M7", 10.814, 145.800], ["M7", 10.814, 156.600], ["M7", 10.814, 167.400], ["M7", 10.814, 178.200], ["M7", 10.814, 189.000], ["M7", 13.514, 5.400], ["M7", 13.514, 16.200], ["M7", 13.514, 27.000], ["M7", 13.514, 37.800], ["M7", 13.514, 48.600], ["M7", 13.514, 59.400], ["M7", 13.514, 70.200], ["M7", 13.514, 81.000], ["M7", 13.514, 91.800], ["M7", 13.514, 102.600], ["M7", 13.514, 113.400], ["M7", 13.514, 124.200], ["M7", 13.514, 135.000], ["M7", 13.514, 145.800], ["M7", 13.514, 156.600], ["M7", 13.514, 167.400], ["M7", 13.514, 178.200], ["M7", 13.514, 189.000], ["M7", 16.214, 5.400], ["M7", 16.214, 16.200], ["M7", 16.214, 27.000], ["M7", 16.214, 37.800], ["M7", 16.214, 48.600], ["M7", 16.214, 59.400], ["M7", 16.214, 70.200], ["M7", 16.214, 81.000], ["M7", 16.214, 91.800], ["M7", 16.214, 102.600], ["M7", 16.214, 113.400], ["M7", 16.214, 124.200], ["M7", 16.214, 135.000], ["M7", 16.214, 145.800], ["M7", 16.214, 156.600], ["M7", 16.214, 167.400], ["M7", 16.214, 178.200], ["M7", 16.214, 189.000], ["M7", 24.314, 5.400], ["M7", 24.314, 16.200], ["M7", 24.314, 27.000], ["M7", 24.314, 37.800], ["M7", 24.314, 48.600], ["M7", 24.314, 59.400], ["M7", 24.314, 70.200], ["M7", 24.314, 81.000], ["M7", 24.314, 91.800], ["M7", 24.314, 102.600], ["M7", 24.314, 113.400], ["M7", 24.314, 124.200], ["M7", 24.314, 135.000], ["M7", 24.314, 145.800], ["M7", 24.314, 156.600], ["M7", 24.314, 167.400], ["M7", 24.314, 178.200], ["M7", 24.314, 189.000], ["M7", 35.114, 5.400], ["M7", 35.114, 16.200], ["M7", 35.114, 27.000], ["M7", 35.114, 37.800], ["M7", 35.114, 48.600], ["M7", 35.114, 59.400], ["M7", 35.114, 70.200], ["M7", 35.114, 81.000], ["M7", 35.114, 91.800], ["M7", 35.114, 102.600], ["M7", 35.114, 113.400], ["M7", 35.114, 124.200], ["M7", 35.114, 135.000], ["M7", 35.114, 145.800], ["M7", 35.114, 156.600], ["M7", 35.114, 167.400], ["M7", 35.114, 178.200], ["M7", 35.114, 189.000], ["M7", 45.914, 5.400], ["M7", 45.914, 16.200], ["M7", 45.914, 27.000], ["M7", 45.914, 37.800], ["M7", 45.914, 48.600], ["M7", 45.914, 59.400], ["M7", 45.914, 70.200], ["M7", 45.914, 81.000], ["M7", 45.914, 91.800], ["M7", 45.914, 102.600], ["M7", 45.914, 113.400], ["M7", 45.914, 124.200], ["M7", 45.914, 135.000], ["M7", 45.914, 145.800], ["M7", 45.914, 156.600], ["M7", 45.914, 167.400], ["M7", 45.914, 178.200], ["M7", 45.914, 189.000], ["M7", 56.714, 5.400], ["M7", 56.714, 16.200], ["M7", 56.714, 27.000], ["M7", 56.714, 37.800], ["M7", 56.714, 48.600], ["M7", 56.714, 59.400], ["M7", 56.714, 70.200], ["M7", 56.714, 81.000], ["M7", 56.714, 91.800], ["M7", 56.714, 102.600], ["M7", 56.714, 113.400], ["M7", 56.714, 124.200], ["M7", 56.714, 135.000], ["M7", 56.714, 145.800], ["M7", 56.714, 156.600], ["M7", 56.714, 167.400], ["M7", 56.714, 178.200], ["M7", 56.714, 189.000], ["M7", 67.514, 5.400], ["M7", 67.514, 16.200], ["M7", 67.514, 27.000], ["M7", 67.514, 37.800], ["M7", 67.514, 48.600], ["M7", 67.514, 59.400], ["M7", 67.514, 70.200], ["M7", 67.514, 81.000], ["M7", 67.514, 91.800], ["M7", 67.514, 102.600], ["M7", 67.514, 113.400], ["M7", 67.514, 124.200], ["M7", 67.514, 135.000], ["M7", 67.514, 145.800], ["M7", 67.514, 156.600], ["M7", 67.514, 167.400], ["M7", 67.514, 178.200], ["M7", 67.514, 189.000], ["M7", 78.314, 5.400], ["M7", 78.314, 16.200], ["M7", 78.314, 27.000], ["M7", 78.314, 37.800], ["M7", 78.314, 48.600], ["M7", 78.314, 59.400], ["M7", 78.314, 70.200], ["M7", 78.314, 81.000], ["M7", 78.314, 91.800], ["M7", 78.314, 102.600], ["M7", 78.314, 113.400], ["M7", 78.314, 124.200], ["M7", 78.314, 135.000], ["M7", 78.314, 145.800], ["M7", 78.314, 156.600], ["M7", 78.314, 167.400], ["M7", 78.314, 178.200], ["M7", 78.314, 189.000], ["M7", 89.114, 5.400], ["M7", 89.114, 16.200], ["M7", 89.114, 27.000], ["M7", 89.114, 37.800], ["M7", 89.114, 48.600], ["M7", 89.114, 59.400], ["M7", 89.114, 70.200], ["M7", 89.114, 81.000], ["M7", 89.114, 91.800], ["M7", 89.114, 102.600], ["M7", 89.114, 113.400], ["M7", 89.114, 124.200], ["M7", 89.114, 135.000], ["M7", 89.114, 145.800], ["M7", 89.114, 156.600], ["M7", 89.114, 167.400], ["M7", 89.114, 178.200], ["M7", 89.114, 189.000]]
 sources.VDD = [["M7", 3.482, 6.168], ["M7", 3.482, 16.968], ["M7", 3.482, 27.768], ["M7", 3.482, 38.568], ["M7", 3.482, 49.368], ["M7", 3.482, 60.168], ["M7", 3.482, 70.968], ["M7", 3.482, 81.768], ["M7", 3.482, 92.568], ["M7", 3.482, 103.368], ["M7", 3.482, 114.168], ["M7", 3.482, 124.968], ["M7", 3.482, 135.768], ["M7", 3.482, 146.568], ["M7", 3.482, 157.368], ["M7", 3.482, 168.168], ["M7", 3.482, 178.968], ["M7", 3.482, 189.768], ["M7", 11.582, 6.168], ["M7", 11.582, 16.968], ["M7", 11.582, 27.768], ["M7", 11.582, 38.568], ["M7", 11.582, 49.368], ["M7", 11.582, 60.168], ["M7", 11.582, 70.968], ["M7", 11.582, 81.768], ["M7", 11.582, 92.568], ["M7", 11.582, 103.368], ["M7", 11.582, 114.168], ["M7", 11.582, 124.968], ["M7", 11.582, 135.768], ["M7", 11.582, 146.568], ["M7", 11.582, 157.368], ["M7", 11.582, 168.168], ["M7", 11.582, 178.968], ["M7", 11.582, 189.768], ["M7", 14.282, 6.168], ["M7", 14.282, 16.968], ["M7", 14.282, 27.768], ["M7", 14.282, 38.568], ["M7", 14.282, 49.368], ["M7", 14.282, 60.168], ["M7", 14.282, 70.968], ["M7", 14.282, 81.768], ["M7", 14.282, 92.568], ["M7", 14.282, 103.368], ["M7", 14.282, 114.168], ["M7", 14.282, 124.968], ["M7", 14.282, 135.768], ["M7", 14.282, 146.568], ["M7", 14.282, 157.368], ["M7", 14.282, 168.168], ["M7", 14.282, 178.968], ["M7", 14.282, 189.768], ["M7", 16.982, 6.168], ["M7", 16.982, 16.968], ["M7", 16.982, 27.768], ["M7", 16.982, 38.568], ["M7", 16.982, 49.368], ["M7", 16.982, 60.168], ["M7", 16.982, 70.968], ["M7", 16.982, 81.768], ["M7", 16.982, 92.568], ["M7", 16.982, 103.368], ["M7", 16.982, 114.168], ["M7", 16.982, 124.968], ["M7", 16.982, 135.768], ["M7", 16.982, 146.568], ["M7", 16.982, 157.368], ["M7", 16.982, 168.168], ["M7", 16.982, 178.968], ["M7", 16.982, 189.768], ["M7", 25.082, 6.168], ["M7", 25.082, 16.968], ["M7", 25.082, 27.768], ["M7", 25.082, 38.568], ["M7", 25.082, 49.368], ["M7", 25.082, 60.168], ["M7", 25.082, 70.968], ["M7", 25.082, 81.768], ["M7", 25.082, 92.568], ["M7", 25.082, 103.368], ["M7", 25.082, 114.168], ["M7", 25.082, 124.968], ["M7", 25.082, 135.768], ["M7", 25.082, 146.568], ["M7", 25.082, 157.368], ["M7", 25.082, 168.168], ["M7", 25.082, 178.968], ["M7", 25.082, 189.768], ["M7", 35.882, 6.168], ["M7", 35.882, 16.968], ["M7", 35.882, 27.768], ["M7", 35.882, 38.568], ["M7", 35.882, 49.368], ["M7", 35.882, 60.168], ["M7", 35.882, 70.968], ["M7", 35.882, 81.768], ["M7", 35.882, 92.568], ["M7", 35.882, 103.368], ["M7", 35.882, 114.168], ["M7", 35.882, 124.968], ["M7", 35.882, 135.768], ["M7", 35.882, 146.568], ["M7", 35.882, 157.368], ["M7", 35.882, 168.168], ["M7", 35.882, 178.968], ["M7", 35.882, 189.768], ["M7", 46.682, 6.168], ["M7", 46.682, 16.968], ["M7", 46.682, 27.768], ["M7", 46.682, 38.568], ["M7", 46.682, 49.368], ["M7", 46.682, 60.168], ["M7", 46.682, 70.968], ["M7", 46.682, 81.768], ["M7", 46.682, 92.568], ["M7", 46.682, 103.368], ["M7", 46.682, 114.168], ["M7", 46.682, 124.968], ["M7", 46.682, 135.768], ["M7", 46.682, 146.568], ["M7", 46.682, 157.368], ["M7", 46.682, 168.168], ["M7", 46.682, 178.968], ["M7", 46.682, 189.768], ["M7", 57.482, 6.168], ["M7", 57.482, 16.968], ["M7", 57.482, 27.768], ["M7", 57.482, 38.568], ["M7", 57.482, 49.368], ["M7", 57.482, 60.168], ["M7", 57.482, 70.968], ["M7", 57.482, 81.768], ["M7", 57.482, 92.568], ["M7", 57.482, 103.368], ["M7", 57.482, 114.168], ["M7", 57.482, 124.968], ["M7", 57.482, 135.768], ["M7", 57.482, 146.568], ["M7", 57.482, 157.368], ["M7", 57.482, 168.168], ["M7", 57.482, 178.968], ["M7", 57.482, 189.768], ["M7", 68.282, 6.168], ["M7", 68.282, 16.968], ["M7", 68.282, 27.768], ["M7", 68.282, 38.568], ["M7", 68.282, 49.368], ["M7", 68.282, 60.168], ["M7", 68.282, 70.968], ["M7", 68.282, 81.768], ["M7", 68.282, 92.568], ["M7", 68.282, 103.368], ["M7", 68.282, 114.168], ["M7", 68.282, 124.968], ["M7", 68.282, 135.768], ["M7", 68.282, 146.568], ["M7", 68.282, 157.368], ["M7", 68.282, 168.168], ["M7", 68.282, 178.968], ["M7", 68.282, 189.768], ["M7", 79.082, 6.168], ["M7", 79.082, 16.968], ["M7", 79.082, 27.768], ["M7", 79.082, 38.568], ["M7", 79.082, 49.368], ["M7", 79.082, 60.168], ["M7", 79.082, 70.968], ["M7", 79.082, 81.768], ["M7", 79.082, 92.568], ["M7", 79.082, 103.368], ["M7", 79.082, 114.168], ["M7", 79.082, 124.968], ["M7", 79.082, 135.768], ["M7", 79.082, 146.568], ["M7", 79.082, 157.368], ["M7", 79.082, 168.168], ["M7", 79.082, 178.968], ["M7", 79.082, 189.768], ["M7", 89.882, 6.168], ["M7", 89.882, 16.968], ["M7", 89.882, 27.768], ["M7", 89.882, 38.568], ["M7", 89.882, 49.368], ["M7", 89.882, 60.168], ["M7", 89.882, 70.968], ["M7", 89.882, 81.768], ["M7", 89.882, 92.568], ["M7", 89.882, 103.368], ["M7", 89.882, 114.168], ["M7", 89.882, 124.968], ["M7", 89.882, 135.768], ["M7", 89.882, 146.568], ["M7", 89.882, 157.368], ["M7", 89.882, 168.168], ["M7", 89.882, 178.968], ["M7", 89.882, 189.768]]
+
+# faults of the own checks, planted in the revision's build
+# As for revision B, each build writes a damaged copy under build/b1/faults
+# and moves it over the file that the check reads. The RTL faults are
+# revision B's patches, which apply to B1's patched copy as well, because
+# B1 changes no file that they touch.
+[[fault]]
+name = "scan_chains_crossed"
+needs = ["build/b1/layout/6_final.v"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/scan_chains_crossed.py build/b1/layout/6_final.v build/b1/faults/6_final.v && mv build/b1/faults/6_final.v build/b1/layout/6_final.v"
+command = "make -o build/b1/layout/6_final.odb check-scan REVISION=b1 THREADS=4"
+says = "FAIL scan shift: chain 2 ends at scan_out[5]"
+
+[[fault]]
+name = "sideband_unreset_rtl"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b_sideband_unreset.patch"
+command = "make check-reset-x REVISION=b1 THREADS=4"
+says = "FAIL reset x rtl: 91 unknown control outputs over 129 edges, first out_valid"
+
+[[fault]]
+name = "sideband_index_unreset_synthesis"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b_sideband_index_unreset.patch"
+command = "make check-reset-x-synthesis REVISION=b1 THREADS=4"
+says = "FAIL reset x synthesis: 91 unknown control outputs over 129 edges, first out_valid"
+
+[[fault]]
+name = "slvt_over_limit"
+needs = ["build/b1/layout/6_final.odb"]
+build = "make -f tests/cases/faults.mk FAULT_BUILD=build/b1 build/b1/faults/slvt_over_limit.odb && mv build/b1/faults/slvt_over_limit.odb build/b1/layout/6_final.odb"
+command = "make -o build/b1/layout/6_final.odb check-slvt REVISION=b1 THREADS=4"
+says = "FAIL slvt share: 36.00%"
+
+[[fault]]
+name = "pin_wrong_half"
+needs = ["build/b1/layout/6_final.odb", "build/b1/layout/2_floorplan.def"]
+build = "make -f tests/cases/faults.mk FAULT_BUILD=build/b1 build/b1/faults/pin_wrong_half.odb && mv build/b1/faults/pin_wrong_half.odb build/b1/layout/6_final.odb"
+command = "make -o build/b1/layout/6_final.odb check-floorplan-final REVISION=b1 THREADS=4"
+says = "out_valid at 116.220 um is on the wrong side of the midline"
+
+[[fault]]
+name = "pin_overlap"
+needs = ["build/b1/layout/6_final.odb", "build/b1/layout/2_floorplan.def"]
+build = "make -f tests/cases/faults.mk FAULT_BUILD=build/b1 build/b1/faults/pin_overlap.odb && mv build/b1/faults/pin_overlap.odb build/b1/layout/6_final.odb"
+command = "make -o build/b1/layout/6_final.odb check-floorplan-final REVISION=b1 THREADS=4"
+says = "out_valid at 82.032 um overlaps the pin above it"
+
+[[fault]]
+name = "straps_moved"
+build = "mkdir -p build/b1/faults && python3 tests/cases/straps_moved.py build/b1/layout/6_final_sources.toml build/b1/faults/6_final_sources.toml && mv build/b1/faults/6_final_sources.toml build/b1/layout/6_final_sources.toml"
+command = "make -s -o build/b1/layout/6_final.odb feed-points REVISION=b1 THREADS=4"
+says = "FAIL feed points: signoff/nlc_b1.toml differs from build/b1/layout/6_final_sources.toml"
+
+[[fault]]
+name = "gate_changed"
+needs = ["build/b1/layout/6_final.v", "build/b1/synth/nlc.v", "build/b1/synth/stages/*"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/gate_changed.py build/b1/layout/6_final.v build/b1/faults/6_final.v && mv build/b1/faults/6_final.v build/b1/layout/6_final.v"
+command = "make -s -o build/b1/layout/6_final.odb -o build/b1/synth/nlc.v equiv-final REVISION=b1 THREADS=4"
+says = "FAIL equivalence: build/b1/equiv-final/nlc_logic.v differs from build/b1/synth/nlc.v"
+
+[[fault]]
+name = "lef_pin_moved"
+needs = ["build/b1/layout/6_final.def"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/lef_pin_moved.py build/b1/handoff/nlc.lef build/b1/faults/nlc.lef && mv build/b1/faults/nlc.lef build/b1/handoff/nlc.lef"
+command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.def -o build/b1/handoff/nlc.lef -o build/b1/handoff/nlc_SS.lib -o build/b1/handoff/pin_order.txt check-lef REVISION=b1 THREADS=4"
+says = "FAIL lef: pin out_valid is M4 (0.000 81.552 0.084 81.576) in the LEF and M4 (0.000 81.408 0.084 81.432) in the layout"
+
+# The fast view is written with the slow delays, as a session with several
+# corners loaded would write it. The view comparison must then find boundary
+# slacks that read far better through the view than flat.
+[[fault]]
+name = "fast_view_slow_delays"
+needs = ["build/b1/layout/6_final.odb", "build/b1/handoff/nlc.v", "build/b1/handoff/nlc.spef"]
+build = "make -s -f tests/cases/faults.mk FAULT_BUILD=build/b1 build/b1/faults/fast_view_two_corners.lib && mv build/b1/faults/fast_view_two_corners.lib build/b1/handoff/nlc_FF.lib && rm -rf build/b1/views"
+command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.v -o build/b1/layout/6_final.def -o build/b1/handoff/nlc.spef -o build/b1/handoff/nlc_FF.lib -o build/b1/handoff/pin_order.txt check-views REVISION=b1 THREADS=4"
+says = "FAIL views handoff FF: 232 slacks read more than 8.0 ps better through the view, the most 154.9 ps (out_sym[51] hold)"
+
+# The clock arrival check has no planted fault here: it fails on the
+# revision itself at the slow corner's port register offset, as revision B
+# does, which signoff/pending lists.
+
+# spare cells: an unlisted flop off the chains, and a spare off its listed place
+[[fault]]
+name = "unlisted_flop_scan"
+needs = ["build/b1/layout/6_final.v"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/unlisted_flop.py build/b1/layout/6_final.v build/b1/faults/6_final.v && mv build/b1/faults/6_final.v build/b1/layout/6_final.v"
+command = "make -o build/b1/layout/6_final.odb check-scan REVISION=b1 THREADS=4"
+says = "FAIL scan shift: 1 of 9176 flops outside the spare list on no chain, such as unlisted_flop"
+
+[[fault]]
+name = "unlisted_flop_floorplan"
+needs = ["build/b1/layout/6_final.odb", "build/b1/layout/2_floorplan.def"]
+build = "make -f tests/cases/faults.mk FAULT_BUILD=build/b1 build/b1/faults/unlisted_flop.odb && mv build/b1/faults/unlisted_flop.odb build/b1/layout/6_final.odb"
+command = "make -o build/b1/layout/6_final.odb check-floorplan-final REVISION=b1 THREADS=4"
+says = "FAIL scan_flops: 9175 scan flops, 1 others unlisted_flop"
+
+[[fault]]
+name = "spare_moved"
+needs = ["build/b1/layout/6_final.def"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/spare_moved.py views/b1/spares.txt build/b1/faults/spares.txt && mv build/b1/faults/spares.txt views/b1/spares.txt"
+command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.def check-spares REVISION=b1 THREADS=4"
+says = "FAIL spares"
+
+# the used spares: the used list is what the scan checks exempt, and the
+# spare check holds it to the wiring of the layout
+[[fault]]
+name = "used_flop_unlisted_scan"
+needs = ["build/b1/layout/6_final.v"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/spare_dropped.py views/b1/spares_used.txt build/b1/faults/spares_used.txt 'u_config[.]u_queue[.]refused_flag.*' && mv build/b1/faults/spares_used.txt views/b1/spares_used.txt"
+command = "make -o build/b1/layout/6_final.odb check-scan REVISION=b1 THREADS=4"
+says = "FAIL scan shift: 1 of"
+
+[[fault]]
+name = "used_flop_unlisted_floorplan"
+needs = ["build/b1/layout/6_final.odb", "build/b1/layout/2_floorplan.def"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/spare_dropped.py views/b1/spares_used.txt build/b1/faults/spares_used.txt 'u_config[.]u_queue[.]dropped_flag.*' && mv build/b1/faults/spares_used.txt views/b1/spares_used.txt"
+command = "make -o build/b1/layout/6_final.odb check-floorplan-final REVISION=b1 THREADS=4"
+says = "FAIL scan_flops:"
+
+[[fault]]
+name = "used_spare_rewired"
+needs = ["build/b1/layout/6_final.def"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/spare_used_rewired.py views/b1/spares_used.txt build/b1/layout/6_final.def build/b1/faults/6_final.def && mv build/b1/faults/6_final.def build/b1/layout/6_final.def"
+command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.def check-spares REVISION=b1 THREADS=4"
+says = "FAIL spares:"
+
+[[fault]]
+name = "used_spare_in_free_list"
+needs = ["build/b1/layout/6_final.def"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/spare_used_in_free_list.py views/b1/spares.txt views/b1/spares_used.txt build/b1/faults/spares.txt && mv build/b1/faults/spares.txt views/b1/spares.txt"
+command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.def check-spares REVISION=b1 THREADS=4"
+says = "FAIL spares:"
+
+[[fault]]
+name = "free_spare_output_connected"
+needs = ["build/b1/layout/6_final.def"]
+build = "mkdir -p build/b1/faults && python3 tests/cases/spare_output_connected.py views/b1/spares.txt build/b1/layout/6_final.def build/b1/faults/6_final.def && mv build/b1/faults/6_final.def build/b1/layout/6_final.def"
+command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.def check-spares REVISION=b1 THREADS=4"
+says = "FAIL spares:"
+
+# the mask comparison, on a GDS with one cell moved by a site
+[[fault]]
+name = "mask_cell_moved"
+needs = ["build/b1/layout/6_final.gds", "build/b/layout/6_final.gds"]
+build = "mkdir -p build/b1/faults && $PYTHON_EXE tests/cases/gds_cell_moved.py build/b1/layout/6_final.gds build/b1/faults/6_final.gds && mv build/b1/faults/6_final.gds build/b1/layout/6_final.gds"
+command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.gds -o build/b/layout/6_final.gds check-masks REVISION=b1 THREADS=4"
+says = "FAIL masks:"
+
+# the proof of the configuration unit, on a change that also alters bit 10
+[[fault]]
+name = "status_bit_ten"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b1_status_bit_ten.patch"
+command = "make config-proof REVISION=b1 THREADS=4"
+says = "counterexample from reset: out_data fails at step 15"
+
+# planted bugs of the sticky STATUS flags, one for each kind of bench check
+# that the revision added, in the revision's patched copy of the RTL
+[[fault]]
+name = "flags_clear_low_bits"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b1_clear_low_bits.patch"
+fails = "bench"
+
+[[fault]]
+name = "flags_refused_from_registers"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b1_refused_from_registers.patch"
+fails = "bench"
+
+[[fault]]
+name = "flags_dropped_in_packet"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b1_dropped_in_packet.patch"
+fails = "bench"
+
+[[fault]]
+name = "flags_clear_wins"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b1_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "flags_sample_on_edge"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b1_sample_on_edge.patch"
+fails = "bench"
+
+[[fault]]
+name = "flags_dropped_through_reset"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b1_dropped_through_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "flags_refused_read_clears"
+build = "make -s rtl-copy REVISION=b1 && patch -p1 -s -d build/b1 < tests/cases/revision_b1_refused_read_clears.patch"
+fails = "bench"
