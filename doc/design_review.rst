@@ -255,10 +255,61 @@ revision was built.
    * - B10
      - The shadow bank's reset cannot be seen at the outputs, because every switch follows a full preload, so a shadow gate without its reset term passes every bench run. Release 1.0 has the same blind spot. Some enable terms of the marker unit's gates are equally invisible at the outputs.
      - low
-     - Open. The enables follow the old load conditions term by term. The patched marker unit, parser, configuration registers and response queue were proved equal to the frozen ones with ``scan_en`` low and from reset, in proofs run once outside the flow and not committed, and the sign-off's RTL check compares the final netlist register by register with the patched RTL.
-     - sign-off ``rtl`` and ``equiv``; ``make equiv-final REVISION=b``
+     - The patched configuration unit, marker unit and sideband are proved equal to release 1.0's on every output with ``scan_en`` low and from reset, by k-induction with both copies starting in one shared state, and the top level is compared with every unit a black box. The shadow bank's outputs are outputs of the configuration unit there, so a gate without its reset term fails the proof. The sign-off's RTL check compares the final netlist register by register with the patched RTL.
+     - ``make gating-proofs REVISION=b`` in CI and in the sign-off target, with planted faults on each unit and the top; sign-off ``rtl`` and ``equiv``; ``make equiv-final REVISION=b``
    * - B11
      - The layout tool's power recovery by percentage of paths changed no cell on this design.
      - low
      - The recovery stage spends the setup slack beyond 30 ps on area and power with the tool's own setting, and keeps hold at its margin.
      - revision B run 1
+
+Revision B1 review
+------------------
+
+The plan of revision B1 was read against the requirements and revision B's
+layout for failing cases before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - E1
+     - Flags fed into the output port register's bits 12:11 lose events. A SKEW write refused at edge 4 sets bit 11, a STATUS read whose last word is sampled at edge 4 clears it at edge 6, and its data word reaches the port register at edge 9 reading 0. Clearing at edge 9 instead returns a word dropped at edge 5, which belongs to the next read.
+     - high
+     - The flags are sampled and cleared on one edge, where the response queue's first stage takes in the read's reply, and enter the reply's data bits 12:11 there. The constant registers of bits 12:11 carry them to the port.
+     - bench runs on B1 with a refused request and a dropped word on the edge before, on and after the sampling edge, each event returned by exactly one read
+   * - E2
+     - A STATUS read whose first word aborts an open write: the ``aborted`` reply exists only in the response queue, a cycle after the read's data is formed, so a flag set from it misses that read and the read's own clear then erases it.
+     - high
+     - As E1: set and clear on the same edge in the queue's first stage, and a set on that edge is kept for the next read.
+     - bench run on B1 of a STATUS read that aborts an open packet, followed by a second read
+   * - E3
+     - The configuration registers' decided status never holds ``aborted``, no existing net marks a dropped word, and the read multiplexer decodes three argument bits only, so a set from the decided status misses every abort and a clear from the multiplexer's select fires on argument 13.
+     - medium
+     - Refused is taken from every reply entering the queue, dropped from the parser's registered valid, first and open state, and the clear from an ok register read with all eight argument bits at the queue's first stage.
+     - bench runs on B1 of every refusal status, of argument 13 and of dropped words; ``make config-proof``; planted bench faults of ``signoff/nlc_b1.toml``
+   * - E4
+     - One spare list feeds the scan, floorplan and spare checks. A used flop left in the list fails the spare check, and taken out of it fails the scan and floorplan checks as an unchained flop.
+     - medium
+     - ``views/b1/spares.txt`` holds only free spares and ``views/b1/spares_used.txt`` the used ones with their function. The scan and floorplan checks exempt exactly the flops of both lists.
+     - ``make check-scan`` and ``make check-floorplan-final`` with ``REVISION=b1``, each seen to fail on an unlisted unchained flop and on a used flop left out of the used list; ``make check-spares REVISION=b1``, seen to fail on a used spare put back into the free list, on a used spare's pin moved to another net and on a free spare's output connected (planted faults of ``signoff/nlc_b1.toml``)
+   * - E5
+     - The flops' clock pins join a leaf net, which is then routed again, and the router also moves neighbouring wires and clock trunks. Revision B has +12.3 ps of hold at FF against +10 ps.
+     - medium
+     - Only the 47 changed nets are routed, every other wire held as special wiring in a scratch session, and the registers of the leaf and every touched path are timed at SS and FF in both modes before and after.
+     - ``make eco-paths REVISION=b1``; the sign-off's slack and goals on B1; the B1 run record
+   * - E6
+     - The plan's goal list left out revision B's port skew bound of 8.55 ps, which would have been relaxed.
+     - low
+     - B1 carries every goal of revision B's configuration.
+     - the goals of ``signoff/nlc_b1.toml``
+   * - E7
+     - The layout is revision B's synthesis with a change made in metal, not a synthesis of B1's RTL, so the final-netlist proof against B1's RTL has no synthesis stages of its own to take as hints. Run with B1's stages, it paired no registers; run with revision B's stages against B1's RTL, it ended twice without a verdict.
+     - medium
+     - The proof is made in two steps: the layout's netlist against B1's synthesized netlist, which pairs every register by name, and that netlist against B1's RTL with its own synthesis stages, as for every other layout.
+     - ``make equiv-final REVISION=b1`` in the sign-off target, with the planted fault ``gate_changed`` of ``signoff/nlc_b1.toml``

@@ -552,10 +552,83 @@ A fix that takes a spare flop cuts its clock pin from the tie net and
 connects it to the leaf of the clock tree, or the clock gate, of the
 registers that it works with. The flop is not a scan flop and stays off the
 chains. It is renamed to the register of the patched RTL, so that the
-equivalence proof and the sign-off's RTL check match it by name, and the
-spare list still holds it, so that the scan checks still exempt it. Spare
-gates that a fix leaves unused keep their tied inputs, and since their
-outputs drive nothing the proofs do not see them.
+equivalence proof and the sign-off's RTL check match it by name. The spare
+list of the fixed layout then holds only the free spares, and a second list
+holds the used ones with the function that each serves. The scan checks
+exempt the flops of both lists. Spare gates that a fix leaves unused keep
+their tied inputs, and since their outputs drive nothing the proofs do not
+see them.
+
+Layout revision B1
+------------------
+
+Revision B1 is revision B with two sticky flags added to STATUS, made in
+the metal layers alone on revision B's routed database. A chip built with
+revision B's base layers needs only new metal and via masks for it.
+
+Function
+~~~~~~~~
+
+=== ======== ====================================================== ===========================
+bit name     set by                                                 cleared by
+=== ======== ====================================================== ===========================
+11  refused  every response whose status is not ok (length,         a STATUS read with status ok
+             opcode, address, busy or aborted), both replies of a
+             one-word packet that aborts an open one included
+12  dropped  every valid word outside a packet without              a STATUS read with status ok
+             ``cfg_in_first``, which gets no response
+=== ======== ====================================================== ===========================
+
+Both flags are 0 after reset. They are sampled and cleared on one edge,
+the edge at which the response queue's first stage takes in the reply of
+an ok STATUS read. That read returns every event decided before this edge,
+and an event decided on it or later is kept for the next read, so every
+event is returned by exactly one STATUS read with status ok. A refused
+STATUS read sets bit 11 and clears nothing. Bits 15:13 still read 0, and
+function, latency and response timing are otherwise those of revision B.
+The interface document gives the timing of both fields.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The refused term is taken where every reply enters the response queue,
+because an abort's reply exists only there and the configuration
+registers' decided status never holds ``aborted``. It is the first stage's
+valid input together with a status input that is not ok. The dropped term
+is the parser's registered valid without the first flag and outside an
+open packet. The clear decodes an ok register read of argument 5 at the
+first stage from its length bit 0, which marks an ok read, and all eight
+argument bits, since the registers' read multiplexer decodes only three.
+The same term samples the flags into the reply's data bits 12:11.
+
+Bits 12:11 of every reply are 0 in revision B, and synthesis keeps
+constant registers, so these bits already have registers from the first
+stage to the output port register, which carry the flags out with no new
+register:
+
+================================================ =============================
+register                                          bits 12:11 of the data word
+================================================ =============================
+``u_config.u_queue.delay_entry``                  bits 15 and 14
+``u_config.u_queue.entry``, entries 0 to 4        bits 15 and 14 of each entry
+``u_config.u_queue.held_word``                    bits 12 and 11
+``u_config.cfg_out_data``                         bits 12 and 11
+================================================ =============================
+
+The flags are two spare flops on the ungated clock leaf of the first
+stage's data bits 12:11, renamed to ``u_config.u_queue.refused_flag`` and
+``u_config.u_queue.dropped_flag``. A spare flop has no reset, so reset,
+set and clear reach it through spare gates as a function of its own output.
+The change takes 22 spare cells of five modules near the queue and the
+parser, and ``views/b1/spares_used.txt`` lists each with its function. The
+registers ``u_config.u_registers.reply_data`` bits 12:11 and
+``u_config.u_queue.spare_reply`` bits 12:11, which fed the first stage's
+constant bits, then drive nothing and stay in place.
+
+Only the nets whose pins change are routed again (47, the clock leaf
+included). Every other wire is held as it is, because the router would
+otherwise move neighbouring wires and clock trunks. No cell is added,
+removed, resized or moved.
 
 RTL freeze
 ----------
