@@ -68,14 +68,16 @@ endif
 
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nlc_$(corner).lib) \
 	$(addprefix $(HANDOFF)/,nlc.lef nlc.spef nlc.v nlc.sdc nlc_shift.sdc nlc.gds pin_order.txt scan_chains.txt) \
-	$(if $(SPARE_LIST),$(HANDOFF)/spares.txt) $(if $(SPARE_USED_LIST),$(HANDOFF)/spares_used.txt)
+	$(if $(SPARE_LIST),$(HANDOFF)/spares.txt) $(if $(SPARE_USED_LIST),$(HANDOFF)/spares_used.txt) \
+	$(if $(ECO_START),$(HANDOFF)/masks.txt)
 
 handoff: $(HANDOFF_VIEWS)
 
 # committed copies of the views that chip integration reads first
 # The sign-off's rebuilt check compares them with the views just built.
 COMMITTED_VIEWS := $(addprefix $(VIEWS_FOLDER)/,nlc.lef nlc_SS.lib nlc_TT.lib nlc_FF.lib pin_order.txt) \
-	$(if $(SPARE_LIST),$(VIEWS_FOLDER)/spares.txt) $(if $(SPARE_USED_LIST),$(VIEWS_FOLDER)/spares_used.txt)
+	$(if $(SPARE_LIST),$(VIEWS_FOLDER)/spares.txt) $(if $(SPARE_USED_LIST),$(VIEWS_FOLDER)/spares_used.txt) \
+	$(if $(ECO_START),$(VIEWS_FOLDER)/masks.txt)
 
 .PHONY: commit-views
 

@@ -151,10 +151,16 @@ else:
     verdict = f'PASS masks: none of {layers} layers differs between {arguments.first} and {arguments.second}'
 
 # list of the changed masks
+# The kit's folder is named by its variable, so that the list reads the same
+# wherever the kit is installed.
+pdk_root = os.environ.get('PDK_ROOT', '')
+shown_map = arguments.layer_map
+if pdk_root and os.path.abspath(shown_map).startswith(os.path.abspath(pdk_root) + os.sep):
+    shown_map = '$PDK_ROOT/' + os.path.relpath(os.path.abspath(shown_map), os.path.abspath(pdk_root))
 os.makedirs(os.path.dirname(arguments.out) or '.', exist_ok=True)
 with open(arguments.out, 'w') as file:
     file.write(f'# masks that differ between {arguments.first} (a) and {arguments.second} (b), '
-               f'written by scripts/gds_layers.py with the layer map {arguments.layer_map}\n')
+               f'written by scripts/gds_layers.py with the layer map {shown_map}\n')
     file.write('# shapes are merged polygons and texts of the flattened top cell\n')
     file.write(f'{"layer":<8} {"name":<18} {"class":<8} {"only_in_a":>10} {"only_in_b":>10}\n')
     for key, name, kind, only_first, only_second in rows:

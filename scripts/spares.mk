@@ -31,3 +31,13 @@ check-masks: $(MASK_BASE) $(BUILD)/layout/6_final.gds
 	mkdir -p $(BUILD)/checks
 	@$(PYTHON_EXE) scripts/gds_layers.py $(MASK_BASE) $(BUILD)/layout/6_final.gds --layer-map $(LAYER_MAP) \
 		--threads $(CHECK_THREADS) --out $(BUILD)/checks/masks.txt
+
+# the list of changed masks as a hand-off view, for a change in the metal
+# layers
+ifneq ($(ECO_START),)
+$(BUILD)/handoff/masks.txt: $(MASK_BASE) $(BUILD)/layout/6_final.gds scripts/gds_layers.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_layers.py $(MASK_BASE) $(BUILD)/layout/6_final.gds --layer-map $(LAYER_MAP) \
+		--threads $(THREADS) --out $@ > $(BUILD)/handoff/masks.log 2>&1 || { cat $(BUILD)/handoff/masks.log; exit 1; }
+	@cat $(BUILD)/handoff/masks.log
+endif
