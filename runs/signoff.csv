@@ -41,3 +41,17 @@ nlc_b,setup_slack_ns,0.069911
 nlc_b,synth_cells,42541
 nlc_b,timed_endpoints,38512
 nlc_b,wire_length_um,254784
+nlc_b1,bench_latency_cycles,22
+nlc_b1,bench_symbols_per_cycle,4
+nlc_b1,cell_area_um2,7863.15
+nlc_b1,core_area_um2,18895.1
+nlc_b1,die_area_um2,19530.8
+nlc_b1,excepted_endpoints,0
+nlc_b1,exceptions,2
+nlc_b1,hold_slack_ns,0.012312
+nlc_b1,period_ns,1
+nlc_b1,power_mw,76.1889
+nlc_b1,setup_slack_ns,0.069911
+nlc_b1,synth_cells,42750
+nlc_b1,timed_endpoints,38516
+nlc_b1,wire_length_um,255153

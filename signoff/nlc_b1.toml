@@ -104,6 +104,10 @@ built = "$build/handoff/spares.txt"
 committed = "views/b1/spares_used.txt"
 built = "$build/handoff/spares_used.txt"
 
+[[rebuilt]]
+committed = "views/b1/masks.txt"
+built = "$build/handoff/masks.txt"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
@@ -228,35 +232,35 @@ name = "used_flop_unlisted_scan"
 needs = ["build/b1/layout/6_final.v"]
 build = "mkdir -p build/b1/faults && python3 tests/cases/spare_dropped.py views/b1/spares_used.txt build/b1/faults/spares_used.txt 'u_config[.]u_queue[.]refused_flag.*' && mv build/b1/faults/spares_used.txt views/b1/spares_used.txt"
 command = "make -o build/b1/layout/6_final.odb check-scan REVISION=b1 THREADS=4"
-says = "FAIL scan shift: 1 of"
+says = "FAIL scan shift: 1 of 9176 flops outside the spare list on no chain, such as u_config.u_queue.refused_flag$_SDFF_PP0_"
 
 [[fault]]
 name = "used_flop_unlisted_floorplan"
 needs = ["build/b1/layout/6_final.odb", "build/b1/layout/2_floorplan.def"]
 build = "mkdir -p build/b1/faults && python3 tests/cases/spare_dropped.py views/b1/spares_used.txt build/b1/faults/spares_used.txt 'u_config[.]u_queue[.]dropped_flag.*' && mv build/b1/faults/spares_used.txt views/b1/spares_used.txt"
 command = "make -o build/b1/layout/6_final.odb check-floorplan-final REVISION=b1 THREADS=4"
-says = "FAIL scan_flops:"
+says = "FAIL scan_flops: 9175 scan flops, 1 others {u_config.u_queue.dropped_flag$_SDFF_PP0_}"
 
 [[fault]]
 name = "used_spare_rewired"
 needs = ["build/b1/layout/6_final.def"]
 build = "mkdir -p build/b1/faults && python3 tests/cases/spare_used_rewired.py views/b1/spares_used.txt build/b1/layout/6_final.def build/b1/faults/6_final.def && mv build/b1/faults/6_final.def build/b1/layout/6_final.def"
 command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.def check-spares REVISION=b1 THREADS=4"
-says = "FAIL spares:"
+says = "spare_1_5_mux0 A1 is on _000001_, listed on _008981_"
 
 [[fault]]
 name = "used_spare_in_free_list"
 needs = ["build/b1/layout/6_final.def"]
 build = "mkdir -p build/b1/faults && python3 tests/cases/spare_used_in_free_list.py views/b1/spares.txt views/b1/spares_used.txt build/b1/faults/spares.txt && mv build/b1/faults/spares.txt views/b1/spares.txt"
 command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.def check-spares REVISION=b1 THREADS=4"
-says = "FAIL spares:"
+says = "spare_1_5_mux0 (spare_1_5_mux0) is in the used list and the free list"
 
 [[fault]]
 name = "free_spare_output_connected"
 needs = ["build/b1/layout/6_final.def"]
 build = "mkdir -p build/b1/faults && python3 tests/cases/spare_output_connected.py views/b1/spares.txt build/b1/layout/6_final.def build/b1/faults/6_final.def && mv build/b1/faults/6_final.def build/b1/layout/6_final.def"
 command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.def check-spares REVISION=b1 THREADS=4"
-says = "FAIL spares:"
+says = "spare_0_0_nand0 Y drives _000001_, which reaches"
 
 # the mask comparison, on a GDS with one cell moved by a site
 [[fault]]
@@ -264,7 +268,7 @@ name = "mask_cell_moved"
 needs = ["build/b1/layout/6_final.gds", "build/b/layout/6_final.gds"]
 build = "mkdir -p build/b1/faults && $PYTHON_EXE tests/cases/gds_cell_moved.py build/b1/layout/6_final.gds build/b1/faults/6_final.gds && mv build/b1/faults/6_final.gds build/b1/layout/6_final.gds"
 command = "make -s -o build/b1/layout/6_final.odb -o build/b1/layout/6_final.gds -o build/b/layout/6_final.gds check-masks REVISION=b1 THREADS=4"
-says = "FAIL masks:"
+says = "15 of them base layers (well drawing 1/0"
 
 # the proof of the configuration unit, on a change that also alters bit 10
 [[fault]]
