@@ -405,3 +405,121 @@ per-instance tables, and the SRAM share is the same estimate as for release
 1.0. Leakage is the layout's total, the SRAMs' included. SLVT cells are 0.35% of the standard cells (168 of
 48,591). The 32 instances take about 2.3 W at SS, and the drop leaves the
 chip grid 1.9% of the supply at SS, as for release 1.0.
+
+Layout revision B1
+------------------
+
+Revision B1 is revision B with two sticky flags in STATUS (bits 11 and 12,
+refused and dropped), made from revision B's spare cells on revision B's
+routed database. A chip that has taken revision B's base layers takes B1
+with new metal and via masks only. Everything else is revision B's:
+function, latency, response timing, ports, budgets, outline, pins, pin
+order, supply straps, feed points and clock tree. The specification's
+section on revision B1 gives the function and the interface document the
+fields' timing; the other layouts read 0 in bits 15:11. ``make handoff
+REVISION=b1`` builds the views into ``build/b1/handoff``, and the abstract,
+the timing views, the pin order, both spare lists and the list of changed
+masks are committed in ``views/b1/``. Figures come from the revision's
+sign-off run with ``--record`` and its power and drop run at SS, both on
+the layout that the release 1.3 run rebuilt.
+
+Masks
+~~~~~
+
+The sign-off's ``frozen`` check holds B1's base layers, pins, pin order
+and outline to revision B's final layout: 2 cells added and 2 removed (the
+two spare flops under their register names), none resized or moved, 47
+nets rerouted. ``make check-masks REVISION=b1`` compares the two GDS files
+layer by layer, with the layer names of the kit's layer map, and
+``views/b1/masks.txt`` lists what differs. Ten of 37 layers change, all of
+them metal or via:
+
+=========== ================== ==================
+layers       shapes only in B   shapes only in B1
+=========== ================== ==================
+M2, V1       71, 62             113, 82
+V2, M3       80, 45             175, 122
+V3, M4       22, 12             90, 65
+V4, M5       9, 4               43, 23
+V5, M6       0, 0               4, 2
+=========== ================== ==================
+
+M1, V0, M7 and above, and every base layer are equal, so the masks to
+make again are M2 to M6 and V1 to V5.
+
+Views
+~~~~~
+
+======================== ==============================================================
+view                      against revision B's
+======================== ==============================================================
+``nlc.lef``               the same pins, straps and obstructions; the power pins come
+                          in another order in the file
+``pin_order.txt``         equal
+``nlc_SS/TT/FF.lib``      timing tables within 0.15 ps, pin capacitances within
+                          0.04 fF (wires added beside some input nets)
+``nlc.v``, ``nlc.spef``   the change: 22 spare cells rewired, two flops renamed
+``nlc.sdc``, shift SDC    equal (the same constraints)
+``scan_chains.txt``       equal chains; the two used flops are on none
+``spares.txt``            692 free spares (714 in revision B's)
+``spares_used.txt``       new: the 22 used spares, each with its pins and function
+``masks.txt``             new: the changed masks with their shape counts
+======================== ==============================================================
+
+A top that was timed with revision B's views can keep that timing; the
+differences are below any margin that the notes ask for.
+
+Timing and clock
+~~~~~~~~~~~~~~~~
+
+The tree is revision B's wire for wire, with the two flag flops added to
+the leaf ``clknet_leaf_131_clk`` of the response queue's first stage. The
+sign-off reads the same means as for revision B (218.7, 160.0 and 127.0 ps
+at SS, TT and FF) and the same port register offsets (7.4, 3.3 and 4.6 ps);
+the slow corner's offset stays open as for revision B. The worst clock slew
+at a register pin is 40.9 ps at TT, at the dropped flag's clock pin, against
+39.1 ps in revision B, within the 60 ps limit. Setup at SS is +69.9 ps and
+hold at FF +12.3 ps in both modes, as for revision B. On the flow's timing
+the leaf's worst hold at FF went from +13.5 to +13.2 ps and the paths
+through the changed nets keep at least +334 ps of setup at SS and +23.9 ps
+of hold at FF (``runs/revision-b1-1-spares.rst``). Through the views the
+inputs read up to 6.1 ps better in setup and 6.4 ps better in hold than the
+sign-off's flat timing, so the 7 ps of hold margin at the inputs that these
+notes ask for stands.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+======================== ====================== ======================
+figure                    TT                     SS
+======================== ====================== ======================
+power, one instance       76.19 mW               71.09 mW
+IR drop, VDD              6.17 mV, 0.88%         6.86 mV, 1.09%
+IR drop, VSS              5.84 mV, 0.83%         6.49 mV, 1.03%
+======================== ====================== ======================
+
+The change adds 0.01 mW at TT to revision B's 76.18 mW: the two flops and
+their gates, whose clock power is that of two more registers on the leaf.
+``make power-classes REVISION=b1 POWER_BEFORE=build/b
+POWER_BEFORE_CONFIG=signoff/nlc_b.toml`` gives the classes side by side.
+
+Used spares and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The change uses 22 of the 714 spares, in five modules beside the response
+queue and the parser: two flops (``DFFHQNx1``), six NOR2, four NAND2, four
+OAI21, four AO22, one AOI21 and one inverter. ``views/b1/spares_used.txt``
+lists each with its pins and function, and ``views/b1/spares.txt`` the 692
+left for a later change. ``make check-spares REVISION=b1`` holds the free
+ones to their tie cells with open outputs and the used ones to the wiring
+that their list gives.
+
+The two flags are plain flops, not scan flops, so they are on no chain and
+the scan checks exempt them by the used list. Scan therefore neither loads
+nor observes them: a stuck-at fault on either flag flop, on its set, clear
+and reset gates, or on the multiplexers that put the flags into bits 12:11
+of the reply is not covered by the chains, and only a functional test of
+STATUS (a refused request or a dropped word, then two STATUS reads) finds
+it. The decode gates feed only the flags and those multiplexers, so their
+faults are likewise outside the scan test. The chains themselves are revision B's, equal in
+count, length and order.
