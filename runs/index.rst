@@ -50,6 +50,20 @@ Slacks are the flow's own on extracted wires. Run 3 tuned the routed
 layout of run 2's tree without root buffers and was not finished. The
 times include the tree stage's searches.
 
+Layout revision B1 builds into ``build/b1`` with ``REVISION=b1``. Its one
+run made the change on revision B's final database and was judged by the
+slack of the touched paths and of the flags' clock leaf before and after,
+and by the sign-off's ``frozen`` check against revision B:
+
+=========================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+run                                        stage       WNS    TNS  hold WNS   overflow  DRC  area (um2)  time
+=========================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+:doc:`revision-b1-1-spares`                GDS         +62.4  0    +12.9      n/a       0    9,260       20 s
+=========================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+
+Its overflow is not applicable, since only the 47 changed nets were routed,
+by the detailed router with every other wire held.
+
 Grade run 1 is the layout of release 1.0 timed by the sign-off against the
 grade's clock, so its slacks are sign-off figures and its time is that of
 the sign-off's slack check.
