@@ -2,6 +2,7 @@ set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
 set platform $::env(PLATFORM_DIR)
 source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/results.tcl
 read_db $results/5_2_route.odb
 set_layout_rules
 set ::clock_tree_built 1
@@ -69,21 +70,5 @@ foreach {name shift} {VSS 0.0 VDD 0.768} {
 }
 close $sources
 
-# results, before extraction
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-
-# timing on extracted wires
-extract_for_timing $platform/rcx_patterns.rules
-report_design_area
-report_slacks final
-report_clock_offsets final
-foreach scene $scenes {
-    report_clock_skew -scenes $scene
-}
-report_checks -path_delay max -scenes func_slow -group_path_count 10 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $results/6_final_setup.rpt
-report_checks -path_delay min -scenes func_fast -group_path_count 10 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $results/6_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/6_final_electrical.rpt
+# results, then timing on extracted wires
+write_final_results $results $platform $scenes

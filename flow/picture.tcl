@@ -2,11 +2,8 @@
 # readable here. Errors end the session, which would otherwise wait in the GUI.
 if {[catch {
     set platform $::env(PLATFORM_DIR)
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-    read_lef $platform/lef/fakeregfile_64x64.lef
-    read_lef $platform/lef/fakeram7_128x64.lef
+    source [file dirname [info script]]/results.tcl
+    read_block_lefs $platform
 
     # The routed picture shows the signal wires over the cells, without M1,
     # the vias, the supply nets and the fill.

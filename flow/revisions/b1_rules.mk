@@ -26,7 +26,7 @@ check-floorplan-final checks: $(LAYOUT)/2_floorplan.def
 # the patched layout, which the last step reads and checks. The feed points
 # are revision B's, because the supply straps are held as they are.
 ECO_INPUTS := $(ECO_START).odb $(ECO_START)_sources.toml $(SYNTH_NETLIST) flow/eco_b1.tcl flow/def_splice.py \
-	flow/eco_finish.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
+	flow/eco_finish.tcl flow/results.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(call digest,$(ECO_INPUTS),$(LAYOUT_SETTINGS)))
