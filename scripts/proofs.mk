@@ -47,7 +47,7 @@ config-proof: $(RTL)
 		cp $(BASE_RTL_FOLDER)/$$module.sv $(STATUS_PROOF)/src/ || exit 1; \
 		sed -E 's/\bnlc_/b1_nlc_/g' $(BUILD)/rtl/$$module.sv > $(STATUS_PROOF)/src/b1_$$module.sv || exit 1; \
 	done
-	cp tests/formal/config_status_flags.sv tests/formal/coef_macro_free.sv models/ICGx1_ASAP7_75t_L.sv $(STATUS_PROOF)/src/
+	cp tests/formal/config_status_flags.sv tests/formal/proof_harness.svh tests/formal/coef_macro_free.sv models/ICGx1_ASAP7_75t_L.sv $(STATUS_PROOF)/src/
 	@for file in $(RTL); do \
 		module=$$(basename $$file .sv); \
 		if ! cmp -s $(BASE_RTL_FOLDER)/$$module.sv $$file && ! echo ' $(CONFIG_MODULES) ' | grep -q " $$module "; then \
@@ -81,7 +81,7 @@ gating-proofs: $(RTL)
 		cp rtl/$$module.sv $(GATED_PROOF)/src/ || exit 1; \
 		sed -E 's/\bnlc_/b_nlc_/g' $(BUILD)/rtl/$$module.sv > $(GATED_PROOF)/src/b_$$module.sv || exit 1; \
 	done
-	cp tests/formal/gated_config.sv tests/formal/gated_marker.sv tests/formal/gated_sideband.sv \
+	cp tests/formal/gated_config.sv tests/formal/gated_marker.sv tests/formal/gated_sideband.sv tests/formal/proof_harness.svh \
 		tests/formal/coef_macro_free.sv models/ICGx1_ASAP7_75t_L.sv $(GATED_PROOF)/src/
 	cp $(FROZEN_FILES) $(GATED_PROOF)/top/frozen/
 	cp $(RTL) $(GATED_PROOF)/top/gated/

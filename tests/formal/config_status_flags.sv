@@ -2,6 +2,8 @@
 // Module names with the prefix b1_ are B1's copy. Bits 12:11 of the data word
 // of a STATUS read are left out of the comparison, and only there, which a
 // monitor on revision B's output port decides.
+`include "proof_harness.svh"
+
 module config_status_flags
   import nlc_pkg::*;
 (
@@ -33,43 +35,13 @@ module config_status_flags
   nlc_config u_base (
     .clk           (clk),
     .scan_en       (scan_en),
-    .reset         (reset),
-    .cfg_in_data   (cfg_in_data),
-    .cfg_in_valid  (cfg_in_valid),
-    .cfg_in_first  (cfg_in_first),
-    .cfg_in_last   (cfg_in_last),
-    .cfg_out_data  (base_data),
-    .cfg_out_valid (base_valid),
-    .cfg_out_first (base_first),
-    .cfg_out_last  (base_last),
-    .skew_write    (base_skew_write),
-    .skew_value    (base_skew_value),
-    .skew_pending  (skew_pending),
-    .switch_ready  (base_switch_ready),
-    .switch_taken  (switch_taken),
-    .band_switched (band_switched),
-    .shadow_coef   (base_shadow)
+    `CONFIG_PORTS(base)
   );
 
   b1_nlc_config u_flags (
     .clk           (clk),
     .scan_en       (scan_en),
-    .reset         (reset),
-    .cfg_in_data   (cfg_in_data),
-    .cfg_in_valid  (cfg_in_valid),
-    .cfg_in_first  (cfg_in_first),
-    .cfg_in_last   (cfg_in_last),
-    .cfg_out_data  (flags_data),
-    .cfg_out_valid (flags_valid),
-    .cfg_out_first (flags_first),
-    .cfg_out_last  (flags_last),
-    .skew_write    (flags_skew_write),
-    .skew_value    (flags_skew_value),
-    .skew_pending  (skew_pending),
-    .switch_ready  (flags_switch_ready),
-    .switch_taken  (switch_taken),
-    .band_switched (band_switched),
-    .shadow_coef   (flags_shadow)
+    `CONFIG_PORTS(flags)
   );
 
   // one memory read word for both copies
@@ -77,16 +49,7 @@ module config_status_flags
   assign u_flags.u_store.u_ram.u_macro.rd_out = macro_data;
 
   // reset first, scan_en low throughout
-  logic started = 1'b0;
-
-  always_ff @(posedge clk)
-    started <= 1'b1;
-
-  always_comb begin
-    assume (!scan_en);
-    if (!started)
-      assume (reset);
-  end
+  `RESET_FIRST
 
   // data word of a STATUS read
   // The reply of an ok read leaves as a header that is not last, followed on
@@ -128,32 +91,9 @@ module config_status_flags
                        `SAME(cfg_out_valid) && `SAME(cfg_out_first) && `SAME(cfg_out_last) &&
                        `SAME(cfg_out_data[15:13]) && `SAME(cfg_out_data[10:0]);
 
-  assign parser_equal = `SAME(u_parser.open) && `SAME(u_parser.abort_done) &&
-                        `SAME(u_parser.abort_opcode) && `SAME(u_parser.abort_argument) &&
-                        `SAME(u_parser.header_opcode) && `SAME(u_parser.header_argument) &&
-                        `SAME(u_parser.short_opcode) && `SAME(u_parser.long_opcode) &&
-                        `SAME(u_parser.count) && `SAME(u_parser.collected);
-
-  assign registers_equal = `SAME(u_registers.skew[0]) && `SAME(u_registers.skew[1]) &&
-                           `SAME(u_registers.skew[2]) && `SAME(u_registers.skew[3]) &&
-                           `SAME(u_registers.skew_write) && `SAME(u_registers.skew_value) &&
-                           `SAME(u_registers.reply_done) && `SAME(u_registers.reply_opcode) &&
-                           `SAME(u_registers.reply_argument) && `SAME(u_registers.reply_data) &&
-                           `SAME(u_registers.decided_single) && `SAME(u_registers.decided_length_ok) &&
-                           `SAME(u_registers.decided_high) && `SAME(u_registers.decided_pending) &&
-                           `SAME(u_registers.decided_busy);
-
-  assign store_equal = `SAME(u_store.ram_enable) && `SAME(u_store.ram_write) &&
-                       `SAME(u_store.ram_address) && `SAME(u_store.ram_write_data) &&
-                       `SAME(u_store.config_read) && `SAME(u_store.preload_read) &&
-                       `SAME(u_store.preload_index[0]) && `SAME(u_store.preload_index[1]) &&
-                       `SAME(u_store.preload_index[2]) && `SAME(u_store.read_data) &&
-                       `SAME(u_store.issue_index) && `SAME(u_store.issue_done) &&
-                       `SAME(u_store.shadow) && `SAME(u_store.armed_set) &&
-                       `SAME(u_store.preload_running) && `SAME(u_store.switch_ready) &&
-                       `SAME(u_store.switch_in_flight) && `SAME(u_store.switch_done) &&
-                       `SAME(u_store.active_set) && `SAME(u_store.bands_switched) &&
-                       `SAME(u_store.u_ram.read_done) && `SAME(u_store.u_ram.read_data);
+  assign parser_equal = `CONFIG_PARSER_EQUAL;
+  assign registers_equal = `CONFIG_REGISTERS_EQUAL;
+  assign store_equal = `CONFIG_STORE_EQUAL(`SAME(u_store.shadow));
 
   assign queue_equal = `SAME(u_queue.spare_valid) && `SAME(u_queue.spare_reply) &&
                        `SAME(u_queue.delay_valid) && `SAME(u_queue.write_slot) &&

@@ -1,5 +1,7 @@
 // revision B's configuration unit against release 1.0's
 // Module names with the prefix b_ are revision B's copy.
+`include "proof_harness.svh"
+
 module gated_config
   import nlc_pkg::*;
 (
@@ -29,43 +31,13 @@ module gated_config
 
   nlc_config u_frozen (
     .clk           (clk),
-    .reset         (reset),
-    .cfg_in_data   (cfg_in_data),
-    .cfg_in_valid  (cfg_in_valid),
-    .cfg_in_first  (cfg_in_first),
-    .cfg_in_last   (cfg_in_last),
-    .cfg_out_data  (frozen_data),
-    .cfg_out_valid (frozen_valid),
-    .cfg_out_first (frozen_first),
-    .cfg_out_last  (frozen_last),
-    .skew_write    (frozen_skew_write),
-    .skew_value    (frozen_skew_value),
-    .skew_pending  (skew_pending),
-    .switch_ready  (frozen_switch_ready),
-    .switch_taken  (switch_taken),
-    .band_switched (band_switched),
-    .shadow_coef   (frozen_shadow)
+    `CONFIG_PORTS(frozen)
   );
 
   b_nlc_config u_gated (
     .clk           (clk),
     .scan_en       (scan_en),
-    .reset         (reset),
-    .cfg_in_data   (cfg_in_data),
-    .cfg_in_valid  (cfg_in_valid),
-    .cfg_in_first  (cfg_in_first),
-    .cfg_in_last   (cfg_in_last),
-    .cfg_out_data  (gated_data),
-    .cfg_out_valid (gated_valid),
-    .cfg_out_first (gated_first),
-    .cfg_out_last  (gated_last),
-    .skew_write    (gated_skew_write),
-    .skew_value    (gated_skew_value),
-    .skew_pending  (skew_pending),
-    .switch_ready  (gated_switch_ready),
-    .switch_taken  (switch_taken),
-    .band_switched (band_switched),
-    .shadow_coef   (gated_shadow)
+    `CONFIG_PORTS(gated)
   );
 
   // one memory read word for both copies
@@ -73,16 +45,7 @@ module gated_config
   assign u_gated.u_store.u_ram.u_macro.rd_out = macro_data;
 
   // reset first, scan_en low throughout
-  logic started = 1'b0;
-
-  always_ff @(posedge clk)
-    started <= 1'b1;
-
-  always_comb begin
-    assume (!scan_en);
-    if (!started)
-      assume (reset);
-  end
+  `RESET_FIRST
 
   // register state
   // Both copies start from one arbitrary power-up state, and every register
@@ -111,32 +74,9 @@ module gated_config
                        `SAME(cfg_out_valid) && `SAME(cfg_out_first) && `SAME(cfg_out_last) &&
                        `SAME(cfg_out_data);
 
-  assign parser_equal = `SAME(u_parser.open) && `SAME(u_parser.abort_done) &&
-                        `SAME(u_parser.abort_opcode) && `SAME(u_parser.abort_argument) &&
-                        `SAME(u_parser.header_opcode) && `SAME(u_parser.header_argument) &&
-                        `SAME(u_parser.short_opcode) && `SAME(u_parser.long_opcode) &&
-                        `SAME(u_parser.count) && `SAME(u_parser.collected);
-
-  assign registers_equal = `SAME(u_registers.skew[0]) && `SAME(u_registers.skew[1]) &&
-                           `SAME(u_registers.skew[2]) && `SAME(u_registers.skew[3]) &&
-                           `SAME(u_registers.skew_write) && `SAME(u_registers.skew_value) &&
-                           `SAME(u_registers.reply_done) && `SAME(u_registers.reply_opcode) &&
-                           `SAME(u_registers.reply_argument) && `SAME(u_registers.reply_data) &&
-                           `SAME(u_registers.decided_single) && `SAME(u_registers.decided_length_ok) &&
-                           `SAME(u_registers.decided_high) && `SAME(u_registers.decided_pending) &&
-                           `SAME(u_registers.decided_busy);
-
-  assign store_equal = `SAME(u_store.ram_enable) && `SAME(u_store.ram_write) &&
-                       `SAME(u_store.ram_address) && `SAME(u_store.ram_write_data) &&
-                       `SAME(u_store.config_read) && `SAME(u_store.preload_read) &&
-                       `SAME(u_store.preload_index[0]) && `SAME(u_store.preload_index[1]) &&
-                       `SAME(u_store.preload_index[2]) && `SAME(u_store.read_data) &&
-                       `SAME(u_store.issue_index) && `SAME(u_store.issue_done) &&
-                       (&shadow_equal) && `SAME(u_store.armed_set) &&
-                       `SAME(u_store.preload_running) && `SAME(u_store.switch_ready) &&
-                       `SAME(u_store.switch_in_flight) && `SAME(u_store.switch_done) &&
-                       `SAME(u_store.active_set) && `SAME(u_store.bands_switched) &&
-                       `SAME(u_store.u_ram.read_done) && `SAME(u_store.u_ram.read_data);
+  assign parser_equal = `CONFIG_PARSER_EQUAL;
+  assign registers_equal = `CONFIG_REGISTERS_EQUAL;
+  assign store_equal = `CONFIG_STORE_EQUAL(&shadow_equal);
 
   assign queue_equal = `SAME(u_queue.spare_valid) && `SAME(u_queue.spare_reply) &&
                        `SAME(u_queue.delay_valid) && `SAME(u_queue.delay_entry) &&

@@ -1,5 +1,7 @@
 // revision B's marker unit against release 1.0's
 // Module names with the prefix b_ are revision B's copy.
+`include "proof_harness.svh"
+
 module gated_marker
   import nlc_pkg::*;
 (
@@ -30,62 +32,40 @@ module gated_marker
 
   outputs_t frozen, gated;
 
+  // ports but clk and scan_en, on the outputs of one copy
+  `define MARKER_PORTS(copy) \
+    .hold            (hold), \
+    .reset           (reset), \
+    .valid           (valid), \
+    .frame           (frame), \
+    .skew_write      (skew_write), \
+    .skew_value      (skew_value), \
+    .switch_ready    (switch_ready), \
+    .change_done     (change_done), \
+    .switch_done     (switch_done), \
+    .skew_pending    (copy.skew_pending), \
+    .change_tagged   (copy.change_tagged), \
+    .change_slot     (copy.change_slot), \
+    .change_before   (copy.change_before), \
+    .change_target   (copy.change_target), \
+    .change_redirect (copy.change_redirect), \
+    .switch_taken    (copy.switch_taken), \
+    .switch_pending  (copy.switch_pending), \
+    .switch_slot     (copy.switch_slot)
+
   nlc_marker u_frozen (
     .clk             (clk),
-    .hold            (hold),
-    .reset           (reset),
-    .valid           (valid),
-    .frame           (frame),
-    .skew_write      (skew_write),
-    .skew_value      (skew_value),
-    .switch_ready    (switch_ready),
-    .change_done     (change_done),
-    .switch_done     (switch_done),
-    .skew_pending    (frozen.skew_pending),
-    .change_tagged   (frozen.change_tagged),
-    .change_slot     (frozen.change_slot),
-    .change_before   (frozen.change_before),
-    .change_target   (frozen.change_target),
-    .change_redirect (frozen.change_redirect),
-    .switch_taken    (frozen.switch_taken),
-    .switch_pending  (frozen.switch_pending),
-    .switch_slot     (frozen.switch_slot)
+    `MARKER_PORTS(frozen)
   );
 
   b_nlc_marker u_gated (
     .clk             (clk),
     .scan_en         (scan_en),
-    .hold            (hold),
-    .reset           (reset),
-    .valid           (valid),
-    .frame           (frame),
-    .skew_write      (skew_write),
-    .skew_value      (skew_value),
-    .switch_ready    (switch_ready),
-    .change_done     (change_done),
-    .switch_done     (switch_done),
-    .skew_pending    (gated.skew_pending),
-    .change_tagged   (gated.change_tagged),
-    .change_slot     (gated.change_slot),
-    .change_before   (gated.change_before),
-    .change_target   (gated.change_target),
-    .change_redirect (gated.change_redirect),
-    .switch_taken    (gated.switch_taken),
-    .switch_pending  (gated.switch_pending),
-    .switch_slot     (gated.switch_slot)
+    `MARKER_PORTS(gated)
   );
 
   // reset first, scan_en low throughout
-  logic started = 1'b0;
-
-  always_ff @(posedge clk)
-    started <= 1'b1;
-
-  always_comb begin
-    assume (!scan_en);
-    if (!started)
-      assume (reset);
-  end
+  `RESET_FIRST
 
   // register state
   // Both copies start from one arbitrary power-up state, and every register

@@ -1,5 +1,7 @@
 // revision B's sideband against release 1.0's
 // Module names with the prefix b_ are revision B's copy.
+`include "proof_harness.svh"
+
 module gated_sideband
   import nlc_pkg::*;
 (
@@ -15,36 +17,17 @@ module gated_sideband
   logic [2*BANDS-1:0] gated_read_valid;
 
   nlc_sideband u_frozen (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .hold       (hold),
-    .reset      (reset),
-    .valid      (valid),
-    .read_index (read_index),
-    .read_valid (frozen_read_valid)
+    .clk (clk), .scan_en (scan_en), .hold (hold), .reset (reset), .valid (valid),
+    .read_index (read_index), .read_valid (frozen_read_valid)
   );
 
   b_nlc_sideband u_gated (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .hold       (hold),
-    .reset      (reset),
-    .valid      (valid),
-    .read_index (read_index),
-    .read_valid (gated_read_valid)
+    .clk (clk), .scan_en (scan_en), .hold (hold), .reset (reset), .valid (valid),
+    .read_index (read_index), .read_valid (gated_read_valid)
   );
 
   // reset first, scan_en low throughout
-  logic started = 1'b0;
-
-  always_ff @(posedge clk)
-    started <= 1'b1;
-
-  always_comb begin
-    assume (!scan_en);
-    if (!started)
-      assume (reset);
-  end
+  `RESET_FIRST
 
   // register state, equal at power-up and after
   logic state_equal;
