@@ -40,3 +40,9 @@ proc recover_setup_slack {setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
     set_opt_config -spend_slack 0
 }
+
+# whether the placed and routed guides will route clean in detail, with the
+# crowded places written to report; returns 1 or 0
+proc check_detailed_routability {report} {
+    return [check_routability -report_file $report]
+}

@@ -76,3 +76,7 @@ cd "$$(realpath $(4))" && eqcheck --config job.yaml > verdict.log 2>&1; \
 	*) echo "FAIL equivalence: no verdict on $(2) (exit $$status), see $(4)/verdict.log" ;; \
 	esac; exit $$status
 endef
+
+# the layout tool's own lines on route congestion: overflow, the tightest
+# area and the routability check, as a pattern for grep
+ROUTER_CONGESTION_LINES := 'GRT-9038\|GRT-9011\|GRT-9041'
