@@ -91,9 +91,18 @@ foreach inst $deskew list $numbers {
 # deskew column
 # Each SRAM is mirrored so that its pins face east. Heights are multiples of
 # 2.16 um, which keeps the M4 pins on track and the edges on row boundaries.
-set column_x [expr {$core_margin + 0.054 * round((10.0 - $core_margin) / 0.054)}]
-set column_top [expr {$die_height - 10.0}]
-set band_pitch 30.24
+# COLUMN_X and COLUMN_TOP give the column's west edge from the die's west
+# edge and its top from the die's top, and BAND_PITCH the step from band to
+# band, in um; the defaults are release 1.0's.
+proc setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+set column_x [expr {$core_margin + 0.054 * round(([setting COLUMN_X 10.0] - $core_margin) / 0.054)}]
+set column_top [expr {$die_height - [setting COLUMN_TOP 10.0]}]
+set band_pitch [setting BAND_PITCH 30.24]
 foreach pair [lsort -integer -index 0 $bands] {
     lassign $pair band inst
     set y [expr {2.16 * floor(($column_top - 28.0) / 2.16) - $band * $band_pitch}]

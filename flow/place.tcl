@@ -28,7 +28,14 @@ swap_scan_flops scan_en
 global_connect
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.6
+# A compact outline takes a density of its own; the placer raises a density
+# below what the free rows need with a warning only, which a layout that
+# sets PLACE_DENSITY treats as a failure of its placement.
+set density 0.6
+if {[info exists ::env(PLACE_DENSITY)]} {
+    set density $::env(PLACE_DENSITY)
+}
+global_placement -timing_driven -routability_driven -density $density
 
 # scan chains
 stitch_scan_chains scan_in scan_out 8

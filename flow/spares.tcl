@@ -97,6 +97,34 @@ grid_anchors spare [$core xMin] [$core yMin] [$core xMax] [$core yMax] 5 10
 grid_anchors spare_config {*}[register_span {u_config.*}] 2 3
 grid_anchors spare_control {*}[register_span {u_marker.* u_reset.* u_sideband.*}] 2 2
 
+# strip in front of the deskew column
+# The grid's first column falls on the deskew column in a narrow outline,
+# which leaves the port registers in the strip between the west edge and
+# the column far from any module. SPARE_STRIP gives a step in um for modules
+# along the west core edge, from one step south of the column to one step
+# north of it within the core; by default there are none.
+if {[info exists ::env(SPARE_STRIP)]} {
+    set step [expr {round($::env(SPARE_STRIP) * $unit)}]
+    set south 1e12
+    set north -1e12
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+            set south [expr {min($south, [[$inst getBBox] yMin])}]
+            set north [expr {max($north, [[$inst getBBox] yMax])}]
+        }
+    }
+    set row [expr {round(0.27 * $unit)}]
+    set south [expr {max([$core yMin], $south - $step)}]
+    set north [expr {min([$core yMax] - $row, $north + $step)}]
+    set count [expr {round(double($north - $south) / $step) + 1}]
+    set pitch [expr {double($north - $south) / ($count - 1)}]
+    for {set index 0} {$index < $count} {incr index} {
+        lappend anchors spare_strip_0_$index [$core xMin] [expr {int($south + $index * $pitch)}]
+    }
+    puts [format "spares: %d modules of spare_strip, %.1f um apart along the west core edge" \
+        $count [expr {$pitch / $unit}]]
+}
+
 # modules
 # Every input is tied low by the module's own tie cell and every output is
 # left open. The flops' clocks are tied as well, so that they cost no clock
