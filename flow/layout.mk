@@ -149,6 +149,21 @@ survey:
 		|| { tail -20 $(SURVEY_OUT:.txt=.log); exit 1; }
 	python3 scripts/path_survey.py $(SURVEY_OUT)
 
+# route congestion of the global route stage's database
+# The database is routed again with the route stage's settings, guides
+# kept: the router's own overflow, tightest area and routability check, and
+# the usage of the guides over the deskew column against its free tracks.
+.PHONY: congestion
+congestion: $(LAYOUT)/5_1_grt.odb $(LAYOUT)/5_1_grt.def scripts/route_guides.tcl scripts/route_usage.py
+	ROUTE_ODB=$< ROUTE_GUIDE=$(LAYOUT)/congestion.guide ROUTABILITY_REPORT=$(LAYOUT)/congestion_routability.rpt \
+		$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/route_guides.tcl > $(LAYOUT)/congestion.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/congestion.log; exit 1; }
+	@grep $(ROUTER_CONGESTION_LINES) $(LAYOUT)/congestion.log
+	@grep '^routability:' $(LAYOUT)/congestion.log
+	python3 scripts/route_usage.py --def $(LAYOUT)/5_1_grt.def --guide $(LAYOUT)/congestion.guide \
+		$(addprefix --lef ,$(GDS_LEFS)) > $(LAYOUT)/congestion_usage.txt
+	@cat $(LAYOUT)/congestion_usage.txt
+
 # floorplan and scan check of the placed design
 check-floorplan: $(PLACED).odb
 	CHECK_DATABASE=$< $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl

@@ -53,11 +53,20 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set starting [expr {100 * $starting_area / $core_area}]
-if {[info exists ::env(DIE_WIDTH)]} {
+if {[info exists ::env(DIE_WIDTH)] && abs($::env(DIE_WIDTH) - 98.82) < 0.001} {
     # a faster grade keeps the outline of release 1.0 and starts fuller
     result [expr {abs($die_width - 98.82) < 0.001 && abs($die_height - 197.64) < 0.001}] die_outline \
         [format "%.3f x %.3f um, frozen at 98.820 x 197.640 um" $die_width $die_height]
     puts [format "note starting_utilization: %.2f%% of the core in the outline of release 1.0" $starting]
+} elseif {[info exists ::env(DIE_WIDTH)]} {
+    # a derivative with an outline of its own, 2:1 from DIE_WIDTH
+    set want_width $::env(DIE_WIDTH)
+    set want_height [expr {2 * $want_width}]
+    result [expr {abs($die_width - $want_width) < 0.001 && abs($die_height - $want_height) < 0.001}] die_outline \
+        [format "%.3f x %.3f um (%.1f um2), set at %.3f x %.3f um" $die_width $die_height \
+            [expr {$die_width * $die_height}] $want_width $want_height]
+    puts [format "note starting_utilization: %.2f%% of the core (%.1f um2), cells at scan size and macros" \
+        $starting $core_area]
 } else {
     result [expr {abs($starting - 46.0) <= 0.5}] starting_utilization \
         [format "%.2f%% of the core, target 46%%" $starting]
@@ -68,8 +77,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-puts [format "note placed_utilization: %.2f%% of the core, taps and repair buffers included" \
-    [expr {100 * $placed_area / $core_area}]]
+puts [format "note placed_utilization: %.2f%% of the core in %s, taps, spares and repair buffers included" \
+    [expr {100 * $placed_area / $core_area}] [file tail $::env(CHECK_DATABASE)]]
 
 # macros
 set deskew {}
@@ -114,7 +123,8 @@ foreach inst $deskew {
     set side [pin_side $inst]
     result [expr {$side eq "east"}] macro_orientation \
         "[$inst getName] [$inst getOrient], pins face $side"
-    result [expr {abs([microns [$box xMin]] - 10.0) <= 1.0}] deskew_column \
+    set column_x [expr {[info exists ::env(COLUMN_X)] ? $::env(COLUMN_X) : 10.0}]
+    result [expr {abs([microns [$box xMin]] - $column_x) <= 1.0}] deskew_column \
         [format "%s west edge %.3f um from the die edge" [$inst getName] [microns [$box xMin]]]
 }
 set names [lmap inst $deskew {$inst getName}]

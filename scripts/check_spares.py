@@ -336,6 +336,67 @@ def check_base(base, base_path, entries, used):
     return findings
 
 
+# distance from each register to the nearest spare module
+# A register is a flop of the layout that is not a spare; a module is the
+# group of spare cells that share a module name. The distance runs from a
+# register's origin to the origin of the nearest cell of any module.
+REGISTER = re.compile(r'(DFF|SDF)\w*_ASAP7_75t_\w+$')
+
+
+def read_registers(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise ListError(f'cannot read the layout {path} ({error.strerror})')
+    units = re.search(r'^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;', text, re.M)
+    if not units:
+        raise ListError(f'{path} gives no units')
+    units = int(units[1])
+    registers = {}
+    for statement in section(text, 'COMPONENTS', path):
+        words = statement.split()
+        if len(words) < 3 or words[0] != '-' or words[1].startswith('spare_') or not REGISTER.match(words[2]):
+            continue
+        place = re.search(r'\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)', statement)
+        if not place:
+            raise ListError(f'{path}: register {words[1]} is not placed')
+        registers[words[1]] = (int(place[1]) * 1000 // units, int(place[2]) * 1000 // units)
+    if not registers:
+        raise ListError(f'{path} holds no registers')
+    return registers
+
+
+def reach(registers, entries, used):
+    points = [(x, y) for _, x, y, _ in entries.values()]
+    points += [(entry['x'], entry['y']) for entry in used.values()]
+    if not points:
+        raise ListError('no spare cells to measure from')
+    # a grid of 10 um buckets keeps the search short
+    bucket = 10000
+    grid = defaultdict(list)
+    for x, y in points:
+        grid[(x // bucket, y // bucket)].append((x, y))
+    worst, worst_name = -1, None
+    for name, (x, y) in registers.items():
+        best = None
+        ring = 0
+        while best is None or (ring - 1) * bucket <= best:
+            cx, cy = x // bucket, y // bucket
+            for i in range(cx - ring, cx + ring + 1):
+                for j in range(cy - ring, cy + ring + 1):
+                    if max(abs(i - cx), abs(j - cy)) != ring:
+                        continue
+                    for px, py in grid.get((i, j), ()):
+                        distance = ((px - x) ** 2 + (py - y) ** 2) ** 0.5
+                        best = distance if best is None else min(best, distance)
+            ring += 1
+            if ring > 100:
+                break
+        if best > worst:
+            worst, worst_name = best, name
+    return worst, worst_name
+
+
 def tie_output(layout, tie):
     pins = layout.cells.get(layout.spares[tie]['cell'], {})
     outputs = [pin for pin, view in pins.items() if view['direction'] == 'OUTPUT']
@@ -350,6 +411,9 @@ def main():
     parser.add_argument('--clock-port', default='clk')
     parser.add_argument('--used', help='list of the spares that a change in the metal layers uses')
     parser.add_argument('--base', help='released spare list of the layout that the change was made on')
+    parser.add_argument('--reach', type=float, help='largest distance in um from any register to a spare cell')
+    parser.add_argument('--measure', action='store_true',
+                        help='only report the largest distance from any register to a spare cell')
     arguments = parser.parse_args()
     if bool(arguments.used) != bool(arguments.base):
         print('FAIL spares: a used list needs the released list it was taken from, and the other way round')
@@ -368,8 +432,21 @@ def main():
         print(f'FAIL spares: cannot read {error.filename} ({error.strerror})')
         return 1
 
+    if arguments.measure or arguments.reach is not None:
+        try:
+            worst, worst_name = reach(read_registers(arguments.layout_def), entries, used)
+        except ListError as error:
+            print(f'FAIL spares: {error}')
+            return 1
+        distance = f'the largest distance from a register to a spare cell is {worst / 1000:.1f} um ({worst_name})'
+        if arguments.measure:
+            print(f'spares: {distance} in {arguments.layout_def}')
+            return 0
+
     layout = Layout(masters, spares, nets, cells, arguments.clock_port)
     findings, modules = check(entries, layout, used)
+    if arguments.reach is not None and worst > arguments.reach * 1000:
+        findings.insert(0, f'{distance}, above {arguments.reach:.1f} um')
     if used:
         findings += check_used(used, entries, layout)
         findings += check_base(base, arguments.base, entries, used)
@@ -384,8 +461,10 @@ def main():
         return 1
     flops = sum(1 for cell, _, _, _ in entries.values() if cell_kind(cell) == 'dff')
     if not used:
+        within = f'; {distance}, at most {arguments.reach:.1f}' if arguments.reach is not None else ''
         print(f'PASS spares: {len(entries)} cells in {modules} modules, {flops} of them flops, placed as listed in '
-              f'{arguments.spare_list}, each input on its own tie cell, each output open, no spare on a clock net')
+              f'{arguments.spare_list}, each input on its own tie cell, each output open, no spare on a clock net'
+              f'{within}')
         return 0
     used_flops = sum(1 for entry in used.values() if cell_kind(entry['cell']) == 'dff')
     print(f'PASS spares: the {len(base)} spares of {arguments.base} in {modules} modules, {len(entries)} free '

@@ -52,14 +52,17 @@ LEF_CHECK = python3 scripts/check_lef.py --lef $(ABSTRACT) --def $(FINAL_DEF) --
 	--technology $(TECH_LEF)
 VIEWS_CHECK = $(MAKE) --no-print-directory -s check-views
 SPARES_CHECK = python3 scripts/check_spares.py $(SPARE_LIST) $(FINAL_DEF) $(addprefix --lef ,$(CELL_LEFS)) \
-	$(if $(SPARE_USED_LIST),--used $(SPARE_USED_LIST) --base $(SPARE_BASE_LIST))
+	$(if $(SPARE_USED_LIST),--used $(SPARE_USED_LIST) --base $(SPARE_BASE_LIST)) $(if $(SPARE_REACH),--reach $(SPARE_REACH))
 ARRIVAL_CHECK = $(MAKE) --no-print-directory -s check-arrival
 
 # A layout with spare cells also holds its spare list to the layout and its
 # clock arrival to release 1.0's, and a change in the metal layers its masks
 # to those of the layout that it was made on.
 MASK_CHECK = $(MAKE) --no-print-directory -s check-masks
-CHECK_COUNT := $(if $(SPARE_LIST),$(if $(ECO_START),10,9),7)
+# A layout with a footprint of its own sets ARRIVAL_HELD empty: its clock
+# arrival is recorded for the chip, not held to release 1.0's.
+ARRIVAL_HELD ?= $(SPARE_LIST)
+CHECK_COUNT := $(if $(SPARE_LIST),$(if $(ECO_START),10,$(if $(ARRIVAL_HELD),9,8)),7)
 
 $(CHECK_TARGETS) checks: private override THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS) checks: | $(CHECKS)
@@ -107,7 +110,7 @@ checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) 
 	( $(LEF_CHECK) ) || failed=$$((failed + 1)); \
 	( $(VIEWS_CHECK) ) || failed=$$((failed + 1)); \
 	$(if $(SPARE_LIST),( $(SPARES_CHECK) ) || failed=$$((failed + 1));) \
-	$(if $(SPARE_LIST),( $(ARRIVAL_CHECK) ) || failed=$$((failed + 1));) \
+	$(if $(ARRIVAL_HELD),( $(ARRIVAL_CHECK) ) || failed=$$((failed + 1));) \
 	$(if $(ECO_START),( $(MASK_CHECK) ) || failed=$$((failed + 1));) \
 	echo "checks: $$failed of $(CHECK_COUNT) failed"; \
 	[ $$failed -eq 0 ]
