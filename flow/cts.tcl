@@ -305,6 +305,13 @@ if {[info exists ::env(PORT_OFFSET)]} {
         }
         return $error
     }
+    proc widest_leaf_error {leaves mean fast_mean bound fast_bound} {
+        set widest 0.0
+        dict for {leaf pins} $leaves {
+            set widest [expr {max($widest, [leaf_error $pins $mean $fast_mean $bound $fast_bound])}]
+        }
+        return $widest
+    }
     set changed 0
     set widest 0.0
     dict for {leaf pins} $leaves {
@@ -328,6 +335,68 @@ if {[info exists ::env(PORT_OFFSET)]} {
             }
         }
         set widest [expr {max($widest, $best_error)}]
+    }
+
+    # gated leaves on another feed
+    # A leaf below a clock gate that stays beyond its bounds at any size,
+    # such as the root of a short gated branch, can only move with the gate.
+    # With PORT_GATE_REACH (um), the gate's clock pin is tried on each leaf
+    # net whose buffer lies within that distance of the gate, and hung on
+    # the one that brings the branch's registers nearest the mean.
+    if {[info exists ::env(PORT_GATE_REACH)]} {
+        set reach [expr {$::env(PORT_GATE_REACH) * $unit}]
+        set feeds {}
+        foreach inst [$block getInsts] {
+            if {[string match clkbuf_leaf_* [$inst getName]]} {
+                lappend feeds $inst
+            }
+        }
+        set moved 0
+        dict for {leaf pins} $leaves {
+            set error [leaf_error $pins $mean $fast_mean $bound $fast_bound]
+            if {$error <= 1.0} {
+                continue
+            }
+            set gate ""
+            foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    set gate [$iterm getInst]
+                }
+            }
+            if {$gate eq ""} {
+                continue
+            }
+            set clock_pin [$gate findITerm CLK]
+            set kept [$clock_pin getNet]
+            set best $kept
+            set best_error [widest_leaf_error $leaves $mean $fast_mean $bound $fast_bound]
+            set start_error $best_error
+            lassign [$gate getLocation] gate_x gate_y
+            foreach feed $feeds {
+                lassign [$feed getLocation] x y
+                if {hypot($x - $gate_x, $y - $gate_y) > $reach} {
+                    continue
+                }
+                set net [[$feed findITerm Y] getNet]
+                $clock_pin disconnect
+                $clock_pin connect $net
+                estimate_parasitics -placement
+                set feed_error [widest_leaf_error $leaves $mean $fast_mean $bound $fast_bound]
+                if {$feed_error < $best_error - 0.05} {
+                    set best $net
+                    set best_error $feed_error
+                }
+            }
+            $clock_pin disconnect
+            $clock_pin connect $best
+            estimate_parasitics -placement
+            if {$best ne $kept} {
+                incr moved
+            }
+            puts [format "cts: gate %s of %s on %s, all port registers from %.2f to %.2f of the bounds" \
+                [$gate getName] [$leaf getName] [$best getName] $start_error $best_error]
+        }
+        set widest [widest_leaf_error $leaves $mean $fast_mean $bound $fast_bound]
     }
     estimate_parasitics -placement
     puts [format "cts: %d of %d port register leaves changed, port registers within %.2f of their bounds" \

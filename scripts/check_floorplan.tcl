@@ -75,9 +75,12 @@ if {[info exists ::env(DIE_WIDTH)] && abs($::env(DIE_WIDTH) - 98.82) < 0.001} {
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+        continue
+    }
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-puts [format "note placed_utilization: %.2f%% of the core in %s, taps, spares and repair buffers included" \
+puts [format "note placed_utilization: %.2f%% of the core in %s, cells, taps, spares and macros without fill" \
     [expr {100 * $placed_area / $core_area}] [file tail $::env(CHECK_DATABASE)]]
 
 # macros
