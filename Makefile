@@ -245,7 +245,7 @@ check-grade-placed: $(LAYOUT)/3_place_pins.txt
 # continuous integration
 # Release 1.0 first, then each grade and each revision through placement.
 GRADES := 1g2
-REVISIONS := b b1
+REVISIONS := b b1 c
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 CI_STEPS ?= equiv early-synth $(if $(GRADE),check-grade-placed,queue-proof) check-floorplan early-place
