@@ -55,3 +55,17 @@ nlc_b1,setup_slack_ns,0.069911
 nlc_b1,synth_cells,42750
 nlc_b1,timed_endpoints,38516
 nlc_b1,wire_length_um,255153
+nlc_c,bench_latency_cycles,22
+nlc_c,bench_symbols_per_cycle,4
+nlc_c,cell_area_um2,7887.93
+nlc_c,core_area_um2,15022.8
+nlc_c,die_area_um2,15590.2
+nlc_c,excepted_endpoints,0
+nlc_c,exceptions,2
+nlc_c,hold_slack_ns,0.012169
+nlc_c,period_ns,1
+nlc_c,power_mw,76.2223
+nlc_c,setup_slack_ns,0.065568
+nlc_c,synth_cells,42750
+nlc_c,timed_endpoints,38512
+nlc_c,wire_length_um,249995

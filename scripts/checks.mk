@@ -93,6 +93,13 @@ check-spares: $(if $(SPARE_LIST),$(FINAL_DEF))
 	$(if $(SPARE_LIST),,$(error check-spares needs a SPARE_LIST))
 	@$(SPARES_CHECK)
 
+# largest distance from any register to a spare cell, reported only
+.PHONY: spare-reach
+spare-reach: $(if $(SPARE_LIST),$(FINAL_DEF))
+	$(if $(SPARE_LIST),,$(error spare-reach needs a SPARE_LIST))
+	@python3 scripts/check_spares.py $(SPARE_LIST) $(FINAL_DEF) $(addprefix --lef ,$(CELL_LEFS)) \
+		$(if $(SPARE_USED_LIST),--used $(SPARE_USED_LIST) --base $(SPARE_BASE_LIST)) --measure
+
 spare-list: $(if $(SPARE_LIST),$(FINAL_DEF))
 	$(if $(SPARE_LIST),,$(error spare-list needs a SPARE_LIST))
 	mkdir -p $(dir $(SPARE_LIST))
