@@ -313,3 +313,39 @@ layout for failing cases before the change was made.
      - medium
      - The proof is made in two steps: the layout's netlist against B1's synthesized netlist, which pairs every register by name, and that netlist against B1's RTL with its own synthesis stages, as for every other layout.
      - ``make equiv-final REVISION=b1`` in the sign-off target, with the planted fault ``gate_changed`` of ``signoff/nlc_b1.toml``
+
+Derivative C review
+-------------------
+
+The plan for derivative C, the 1.0 GHz block in an outline of at most
+15,625 um2, was read against the requirements and the released project for
+failing cases (C1 to C4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - C1
+     - Release 1.0 passes the plan's freeze gate at global route (no overflow, 88.9% on M6 over band 2's SRAM by the usage script), while the router's own report put that area at 94% and its routability check at 100%. C puts 58 pins in front of band 2's SRAM against 52, 22 of them outputs against 6. 88.29 x 176.58 um is the largest 2:1 outline on the grid within 15,625 um2, so an outline fixed at global route that then fails detailed routing has no fallback.
+     - high
+     - The outline, pins and LEF are fixed only after a floorplan has been routed in detail with no violations and at least +25 ps of setup. The column is judged by the router's own congestion and routability figures against release 1.0's 94%. Pins may be spaced unevenly within each half.
+     - ``runs/derivative-c-1-floorplan.rst``: four floorplans with the router's congestion lines and routability figure from ``make congestion``, and the detailed router's violation count. Floorplan D (column 2 um further east) read 91% and 95% and routed with no violations and +59.0 ps of setup before the outline was fixed. Uneven pin spacing was not needed and not tried.
+   * - C2
+     - The plan's 56% was taken on the die. On the core (86.13 x 174.42 um, 15,023 um2) the floorplan check reads about 57.9%, and the placer, counting only free rows, about 61.5%, above release 1.0's density of 0.6, which the placer then raises with a warning only.
+     - medium
+     - C sets its own placement density of 0.66 (``PLACE_DENSITY``, whose default stays 0.6), and ``make check-density`` fails C's placement on a placer warning about the density.
+     - the placement lines of ``runs/derivative-c-1-floorplan.rst`` (60.7% of the free rows, minimum feasible density 0.616); the floorplan check in CI reporting 57.3% starting and the placed utilization; planted fault ``density_raised`` of ``signoff/nlc_c.toml``
+   * - C3
+     - The integration notes leave the chip 3% less the block's drop. C's drop leaves less, while the chip grid carries a quarter more current per area, so a chip grid sized for release 1.0's share reads about 2.4%.
+     - medium
+     - The block's limit stays 3% per rail. The integration notes give C's drop at TT and SS, the chip's remaining share and C's power density for the chip grid.
+     - the sign-off's ir check on C (0.86% at TT), the SS power and drop run (1.06%, leaving the chip 1.94% at 4.56 W/mm2 against B1's 3.64), ``make feed-points REVISION=c`` and C's section of the integration notes
+   * - C4
+     - The spare grid leaves out points within 4 um of an SRAM, so in C's outline no module lies in the strip in front of the deskew column, where the port registers of 222 of 317 pins sit. Revision B has the same gap: its largest distance from a register to a spare cell measures 30.6 um (``u_port_in.symbol[67]``), against the specification's 14 um.
+     - low
+     - C places ten more modules along the west core edge, from one step south of the column to one step north of it, 16.1 um apart (``SPARE_STRIP``). The largest distance on C's final layout is 12.4 um.
+     - ``make check-spares REVISION=c``, which measures the largest distance from any register to a spare cell on the final layout and fails above 14 um; planted fault ``spare_strip_dropped`` of ``signoff/nlc_c.toml``

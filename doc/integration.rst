@@ -4,7 +4,8 @@ NLC integration notes
 The NLC block is a flat hard macro with one clock, a synchronous reset and
 eight scan chains. The chip places 32 instances of it along the symbol
 spine. These notes give what the chip team needs to place, supply, time and
-test each instance. Function and ports are given in the specification and
+test each instance. The targets, status and open points of each layout are
+given in its own section. Function and ports are given in the specification and
 the interface description. Figures name the run that measured them: the
 release run and the power and drop run at SS are recorded in
 ``runs/release-1.0.rst``, views run 1 in ``runs/views-1.rst``.
@@ -36,6 +37,16 @@ file                   committed       content
 ``make check-lef`` holds the abstract and the pin order to the final DEF,
 and ``make check-views`` holds the timing views to flat timing. Both run in
 ``make checks``.
+
+The GDS and the final netlist are those of ``make gds``, copied by the
+hand-off. ``flow/handoff.tcl`` writes the abstract and the parasitics, and
+``flow/timing_view.tcl`` writes each timing view in a session of its own
+corner. The two SDC files are copies of ``constraints/``, and
+``scripts/pin_order.py`` and ``scripts/scan_chains.py`` write the pin order
+and the chain order. The grade and the revisions build and commit their
+views in folders of their own, given in their sections below. The revisions
+add their spare lists (``scripts/spare_list.py``), and revision B1 the list
+of changed masks (``scripts/gds_layers.py``).
 
 Outline and pins
 ----------------
@@ -245,9 +256,100 @@ configuration, output delay 450 ps for symbols and 550 ps for
 configuration, all at 1.0 GHz and counted from the mean clock arrival. The
 top must deliver its inputs and take its outputs within the rest of the
 period. In mode ``shift`` every port has 4.0 ns of the 10 ns period outside
-the block. ``nlc.sdc`` sources the sign-off installation's helper for the
-mean clock arrival, so a top that reads it needs that helper, or the
-reference register of each corner from the table above.
+the block. ``nlc.sdc`` sources the sign-off installation's procedure for
+the mean clock arrival (``at_mean_arrival``), so a top that reads it needs
+that procedure, or the reference register of each corner from the table
+above.
+
+Targets of release 1.0
+----------------------
+
+Measured figures come from the release 1.1 run, which gave those of the
+release 1.0 run (``runs/release-1.0.rst``), unless another source is
+named. The release 1.2 and 1.3 runs rebuilt the same layout byte for byte.
+
+========================================= ==================== ================================ ==========================
+target                                     limit                measured                         source
+========================================= ==================== ================================ ==========================
+compute clock, setup at SS with OCV        1.0 ns               +76.8 ps slack                   sign-off slack
+hold at SS and TT                          0 ps slack           +38.2 ps at SS, +23.6 ps at TT   sign-off slack
+hold at FF, func and shift                 +10 ps slack         +14.3 ps in both modes           sign-off goals
+scan shift at 100 MHz, setup               0 ps slack           +5.71 ns                         sign-off slack
+port budgets, uncertainty, derates         specification        as specified                     sign-off sdc
+throughput                                 4.0 symbols a cycle  4.0                              bench ``test=workload``
+latency, port register to port register    23 + skew            22 + skew                        bench ``test=workload``
+10% random hold, bit-exact                 bit-exact            bit-exact on RTL and netlists    bench and gate simulation
+SLVT share                                 35% of cells         0.91%                            ``make check-slvt``
+static IR drop, 4 mW per SRAM              3% per rail          0.88% (6.2 mV) at TT,            sign-off ir
+                                                                1.09% (6.9 mV) at SS
+power, workload                            no limit             78.6 mW at TT, 73.2 mW at SS     sign-off power
+size                                       about 50,000 cells   43,841 synthesized, 50,929       sign-off size, placement
+                                                                in the final layout
+die area, frozen outline, um2              19,530 to 19,531     19,531                           sign-off goals
+starting utilization                       46%                  46.1%, 49.9% when routed         floorplan check, placement
+DRC, LVS, routing                          no violation         none                             sign-off drc, lvs, routing
+coverage                                   90% lines, branches  99.2%, 98.3%                     sign-off coverage
+mutants caught                             85%, 70% control     96.7%, 100%                      sign-off mutants
+own checks seen to fail                    every one            13 planted faults caught         sign-off faults
+timing views against flat timing           own bound 8 ps       6.5 ps at most                   ``make views-signoff``
+========================================= ==================== ================================ ==========================
+
+The SS figures of drop and power come from the power and drop run at SS
+recorded with release 1.0 (``runs/release-1.0.rst``). Every figure that
+passes through the SRAMs is an estimate, since they have typical views
+only.
+
+The locked ``cells`` setting of 100,000 is a ceiling at twice the planned
+size on purpose, since synthesis settings alone move the count by half.
+The size is judged by the synthesized count against the planned 50,000,
+which the targets table of each layout gives (43,841 for release 1.0,
+45,051 for the grade, 42,541 for revision B and 42,750 for B1's RTL).
+
+Shared open points
+------------------
+
+These points hold for release 1.0, the 1.2 GHz grade and revision B alike.
+
+* The SRAMs have typical timing views only. Every timing and power figure
+  that passes through them is an estimate, with the 10% derate that the
+  specification asks for.
+* The power of the SRAMs is the Liberty figure plus the specification's
+  4 mW per macro, so the drop figure rests on that assumption.
+* One mutant of release 1.0's default draw survives (a response queue
+  entry written without a push). The revision's draw, which the patch
+  moves, caught every mutant. The bars are met. ``test=config`` holds the
+  response queue full at its five descriptors for 61 responses and checks
+  every word, and ``make queue-proof`` proves that a full queue always pops
+  on the same edge, so that the mutant changes no output.
+* The sign-off's comparison of the final netlist with the RTL proves all but
+  1,351 of 28,323 compare points in release 1.0, 1,377 in the grade and
+  1,362 in revision B (multiplier product bits among them), which rest on
+  20,000 random cycles. ``make equiv-final`` proves each final netlist
+  against its RTL in full, with ``scan_en`` at 0.
+* The chip grid's first M8 pair is assumed 5.4 um above the block's lower
+  edge for the feed points, which the chip floorplan must confirm.
+* Release 1.0 repairs hold to 15 ps and takes 5,508 buffers, 1,788 of them
+  on scan inputs alone, because a link within one leaf starts at +12 to
+  +19 ps. It is kept as released, so it keeps that margin.
+* Release 1.0's views read input slacks up to 6.5 ps better than flat
+  timing. The views of both grades carry no derate on their clock-to-output
+  arcs, and these notes ask a top to keep 7 ps of hold margin at release
+  1.0's inputs and to derate the block's arcs as any cell's.
+* The hand-off SPEF comes from the layout tool's extraction, which reads
+  the worst setup path worse at SS than the sign-off's, by 7 ps in release
+  1.0 (69.3 against 76.5 ps) and 8 ps in the grade (29.7 against 37.7 ps),
+  and single port paths up to 9 ps apart.
+* The engine slices are not stacked across the middle as first planned.
+  Band regions made wire length 13% worse, so the specification describes
+  the placement as built. The deskew column's M6 is the tightest area of
+  the global route (92% in layout run 7).
+* The STATUS window of the preload's end is 3 to 4 edges wide with the RTL
+  at its late end, so a field up to 3 cycles early would pass. One-edge
+  windows are judged only where a read lands on that edge.
+* The RTL simulation of the four-state reset check takes an unknown
+  condition as false and drops a write to an unknown index, so some control
+  registers left unreset (the write index of the valid sideband, for one)
+  are caught only by the check of the synthesized netlist.
 
 The 1.2 GHz grade
 -----------------
@@ -265,6 +367,9 @@ abstract, the timing views and the pin order are committed in
 ``make check-grade`` holds it and the grade's pin order to those of release
 1.0. Figures come from the grade's sign-off run, and those at SS from its
 power and drop run at SS, both recorded in ``runs/release-1.1.rst``.
+
+.. image:: layout-1g2.png
+   :width: 200
 
 ======= ==================== =========================== ======================
 corner  mean clock arrival   register nearest the mean   port register offset
@@ -302,6 +407,70 @@ at TT than that of release 1.0 (0.71 mW) and 23% higher at SS (1.23 mW).
 The 32 instances take about 2.7 W at SS. The drop leaves the chip grid
 1.8% of the supply at SS, against 1.9% for release 1.0.
 
+Targets
+~~~~~~~
+
+Measured figures come from the grade's part of the release 1.1 run, and
+the SS figures of drop and power from its power and drop run at SS in the
+same clone (``runs/release-1.1.rst``).
+
+========================================= ==================== ================================ ==========================
+target                                     limit                measured                         source
+========================================= ==================== ================================ ==========================
+compute clock, setup at SS with OCV        833 ps               +37.7 ps slack                   sign-off slack
+hold at SS and TT                          0 ps slack           +30.8 ps at SS, +19.7 ps at TT   sign-off slack
+hold at FF, func and shift                 +10 ps slack         +12.3 ps in both modes           sign-off goals
+scan shift at 100 MHz, setup               0 ps slack           +5.75 ns                         sign-off slack
+port budgets, uncertainty, derates         as release 1.0       as specified                     sign-off sdc,
+                                                                                                 ``make check-grade``
+throughput                                 4.0 symbols a cycle  4.0                              bench ``test=workload``
+latency, port register to port register    23 + skew            22 + skew                        bench ``test=workload``
+10% random hold, bit-exact                 bit-exact            bit-exact on RTL and netlists    bench and gate simulation
+SLVT share                                 35% of cells         10.44%                           ``make check-slvt``
+static IR drop, 4 mW per SRAM              3% per rail          0.95% (6.7 mV) at TT,            sign-off ir
+                                                                1.17% (7.4 mV) at SS
+power, workload                            no limit             90.3 mW at TT, 84.1 mW at SS     sign-off power
+size                                       about 50,000 cells   45,051 synthesized, 50,559       sign-off size, placement
+                                                                in the final layout
+outline and pins                           as release 1.0       98.82 x 197.64 um, the same      floorplan check,
+                                                                317 pins in the same places      ``make check-grade``
+die area, frozen outline, um2              19,530 to 19,531     19,531                           sign-off goals
+DRC, LVS, routing                          no violation         none                             sign-off drc, lvs, routing
+coverage                                   90% lines, branches  99.2%, 98.3%                     sign-off coverage
+mutants caught                             85%, 70% control     96.7%, 100%                      sign-off mutants
+own checks seen to fail                    every one            14 planted faults caught         sign-off faults
+timing views against flat timing           own bound 8 ps       5.7 ps at most                   ``make views-signoff``
+========================================= ==================== ================================ ==========================
+
+The grade starts at 46.7% utilization in the outline of release 1.0, against
+46.1% for release 1.0, since its netlist is 118 um2 larger.
+
+Status and open points
+~~~~~~~~~~~~~~~~~~~~~~
+
+Closed for the grade are synthesis at the grade's clock in the frozen
+outline, hold repair tied to the +10 ps target, its sign-off, own checks and
+faults, its hand-off views and these notes, CI through placement, and
+release 1.1. CI runs the grade as release 1.0, with the sign-off checks of
+the lock and the design description and ``make check-grade-placed`` in
+place of the bench, mutant, coverage and queue runs, which do not depend on
+the grade.
+
+* Hold at FF passes with +12.3 ps against the +10 ps target, since the
+  grade repairs hold to 12 ps (grade run 3). A top that times the block
+  flat reads hold inside it a few ps worse than the block alone, as for
+  release 1.0, but with 2.3 ps of margin rather than 4.3 ps.
+* The grade's hold repair takes 3,946 buffers: 641 on scan inputs alone
+  (415 on links between leaves of the tree), 2,594 on functional data
+  inputs and 567 ahead of logic. The slack of the scan links before repair
+  was not measured on the grade.
+* Setup passes with +37.7 ps at SS. The worst paths are still the
+  correction multipliers' sums (grade run 2), and no useful skew was
+  applied.
+* The grade's views read input slacks up to 5.7 ps better than flat
+  timing, and these notes ask a top to keep 4 ps of hold margin at its
+  inputs. No top was timed with either grade.
+
 Layout revision B
 -----------------
 
@@ -317,6 +486,12 @@ spare cells stand ready for a fix in the metal layers, and the power is
 the spare list are committed in ``views/b/``. Figures come from the
 revision's sign-off run and its power and drop run at SS, recorded in
 ``runs/release-1.2.rst``.
+
+The gates of the configuration and marker units are an RTL patch in
+``eco/`` that make applies to a copy of the frozen RTL.
+
+.. image:: layout-b.png
+   :width: 200
 
 Clock
 ~~~~~
@@ -406,6 +581,126 @@ per-instance tables, and the SRAM share is the same estimate as for release
 48,591). The 32 instances take about 2.3 W at SS, and the drop leaves the
 chip grid 1.9% of the supply at SS, as for release 1.0.
 
+Build stages and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's own stages are the RTL copy with its patch (set in
+``flow/revisions/b.mk``), spares after placement and power recovery after
+the tree (``flow/revisions/spare_rules.mk``, which
+``flow/revisions/b_rules.mk`` includes, with ``flow/spares.tcl`` and
+``flow/recover.tcl``). Release 1.0 and the grade do not run them. ``make
+signoff REVISION=b`` builds release 1.0's layout and hand-off first, since
+the frozen check and the arrival check read them. CI runs the revision
+through its spare cells, with the sign-off checks of the lock, the design
+description and the bench on the patched RTL, the queue proof and the proofs
+of the gated units (``make gating-proofs``) on the patched RTL, the proof of
+the netlist with spares, both early sign-offs and the floorplan and scan
+check with the committed spare list.
+
+====================== ================================================================
+target                 result with ``REVISION=b``
+====================== ================================================================
+``rtl-copy``           the frozen RTL with ``eco/b/rtl.patch`` applied, in ``build/b/rtl``
+``gating-proofs``      proofs that the gated configuration unit, marker unit and
+                       sideband equal release 1.0's with ``scan_en`` low, and that the
+                       top connects them alike
+``check-spares``       the committed spare list against the final layout
+``layout-picture``     the routed layout picture, ``doc/layout-b.png``
+====================== ================================================================
+
+Targets
+~~~~~~~
+
+Revision B keeps every target of release 1.0 (its sign-off configuration
+includes release 1.0's locked limits) and adds goals of its own. Measured
+figures come from the revision's sign-off run with ``--record`` at commit
+``db55975``, whose layout the release 1.2 run rebuilt byte for byte, and
+the SS figures from its power and drop run at SS (``runs/release-1.2.rst``).
+
+========================================= ==================== ================================ ==========================
+target                                     limit                measured                         source
+========================================= ==================== ================================ ==========================
+compute clock, setup at SS with OCV        1.0 ns, +25 ps goal  +69.9 ps slack                   sign-off goals
+hold at SS and TT                          0 ps slack           +30.1 ps at SS, +20.7 ps at TT   sign-off slack
+hold at FF, func and shift                 +10 ps slack         +12.3 ps in both modes           sign-off goals
+scan shift at 100 MHz, setup               0 ps slack           +5.75 ns                         sign-off slack
+power, workload at TT                      76.5 mW              76.18 mW (78.64 in release 1.0)  sign-off goals
+power, workload at SS                      no limit             71.1 mW (73.2 in release 1.0)    sign-off power at SS
+mean clock arrival, SS / TT / FF           1.0's +-3 ps         218.7 / 160.0 / 127.0 ps         sign-off goals
+                                                                (217.3 / 160.1 / 128.1)
+port register offset, SS / TT / FF         release 1.0's        7.4 / 3.3 / 4.6 ps               sign-off clocks,
+                                           (4.6 / 6.8 / 8.6)    (SS open, see below)             ``make check-arrival``
+pins, pin order, outline                   release 1.0's        equal                            sign-off frozen
+spare cells                                about 1 to 2%        714 cells in 51 modules, 1.5%    ``make check-spares``
+throughput, latency                        as release 1.0       4.0 symbols a cycle, 22 + skew   bench ``test=workload``
+SLVT share                                 35% of cells         0.35%                            ``make check-slvt``
+static IR drop, 4 mW per SRAM              3% per rail          0.88% (6.2 mV) at TT,            sign-off ir
+                                                                1.09% (6.9 mV) at SS
+size                                       about 50,000 cells   42,541 synthesized, 48,591       sign-off size, slvt check
+                                                                in the final layout
+DRC, LVS, routing                          no violation         none                             sign-off drc, lvs, routing
+coverage                                   90% lines, branches  99.2%, 98.3%                     sign-off coverage
+mutants caught                             85%, 70% control     100%, 100%                       sign-off mutants
+own checks seen to fail                    every one            20 planted faults caught (16 in  sign-off faults
+                                                                release 1.2, 4 on the proofs
+                                                                added since)
+timing views against flat timing           own bound 8 ps       6.3 ps at most                   ``make views-signoff``
+========================================= ==================== ================================ ==========================
+
+Status and open points
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B ended ``SIGNOFF PASS nlc_b: 32 passed`` in the release runs of
+1.2 and 1.3, with the release bars, the record check, ``frozen`` judged
+(pins, pin order and outline equal to release 1.0's final layout) and its
+goals met. Power is 76.18 mW at TT against 76.5 mW, setup +69.9 ps against
++25 ps and hold +12.3 ps at FF against +10 ps, and the mean clock arrival
+lies within 1.4 ps of release 1.0's at SS, TT and FF. Of its nine own
+checks, eight pass (scan shift with the spare flops exempted, the
+four-state reset of the patched RTL and of its netlist, SLVT share,
+floorplan and scan, the LEF, the views and the spare list), as do the proof
+of the final netlist against the patched RTL and the comparison of the
+views with the sign-off's flat timing. The clock arrival check fails at the
+slow corner's port register offset, 8.1 ps on the hand-off parasitics
+against release 1.0's 5.3 ps (7.4 against 4.6 ps on the sign-off's), so
+``make signoff REVISION=b`` exits with an error. Four runs and three tries
+on the tree stage did not close it (``runs/revision-b-1-gating.rst`` to
+``runs/revision-b-4-port-leaves.rst``). It stands in ``signoff/pending``
+with its figure, and the revision is released with it listed.
+
+Closed for the revision are the RTL patch with the testbench, coverage,
+mutants, four-state reset and the queue proof on the patched copy, spare
+cells with their list and checks, power recovered by class, the tree held
+to release 1.0's means, hold repair to 12 ps, its sign-off with 20 planted
+faults caught, the proofs of its gated units against release 1.0's as a
+make target in CI and in its sign-off target, hand-off views and spare
+list, these notes, CI through placement, and release 1.2. Commits after
+release 1.2 added the revision's layout picture, the proofs of its gated
+units as a make target, and revision B1 (release 1.3).
+
+* The slow corner's widest port register, ``u_port_out.out_sym[87]``, lies
+  7.4 ps before the mean clock arrival at sign-off (8.1 ps on the hand-off
+  parasitics), against release 1.0's 4.6 ps (5.3 ps). The port registers
+  beside the clock pin come early on the revision's tree at SS. The means,
+  and the offsets at TT (3.3 ps) and FF (4.6 ps), meet their bounds.
+* The tree is bounded to 30 ps of skew instead of 25 ps, and its skew at
+  sign-off is 23.2 ps against 16.7 ps. Which tree the builder makes depends
+  on small changes of the placement, so a later netlist change may need the
+  root buffers that the tree stage can add, and its means and offsets must
+  be checked again.
+* Hold at FF passes with +12.3 ps, repaired to 12 ps as in the grade, so a
+  top timed flat has 2.3 ps of margin inside the block rather than
+  release 1.0's 4.3 ps.
+* The shadow bank's reset and some enable terms of the marker unit's gates
+  cannot be seen at the outputs, so the testbench would pass a gate without
+  them. The sign-off's RTL check compares the final netlist register by
+  register with the patched RTL.
+* While ``scan_en`` is high every new gate is open and the configuration
+  and marker registers load on every edge, as the rest of the block does.
+  Equivalence with release 1.0 is claimed with ``scan_en`` low.
+* Spare flops are plain ``DFFHQNx1`` cells, so a fix that uses one leaves
+  it off the scan chains.
+
 Layout revision B1
 ------------------
 
@@ -422,6 +717,15 @@ the timing views, the pin order, both spare lists and the list of changed
 masks are committed in ``views/b1/``. Figures come from the revision's
 sign-off run with ``--record`` and its power and drop run at SS, both on
 the layout that the release 1.3 run rebuilt.
+
+.. image:: layout-b1.png
+   :width: 200
+
+.. image:: layout-b1-change.png
+   :width: 200
+
+The second picture is a close-up of the change, with the 47 rerouted nets
+and the used spares highlighted over revision B's cells.
 
 Masks
 ~~~~~
@@ -523,3 +827,332 @@ STATUS (a refused request or a dropped word, then two STATUS reads) finds
 it. The decode gates feed only the flags and those multiplexers, so their
 faults are likewise outside the scan test. The chains themselves are revision B's, equal in
 count, length and order.
+
+Build stages and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff REVISION=b1`` builds revision B's layout first (and so
+release 1.0's), synthesizes B1's patched RTL, and makes the change on
+revision B's final database in one scripted stage (``flow/eco_b1.tcl``,
+``flow/def_splice.py`` and ``flow/eco_finish.tcl``, named in
+``flow/revisions/b1_rules.mk``). The stage opens that database by query,
+rewires spares only, routes the changed nets with every other wire held,
+and writes B1's final database and GDS. CI runs B1's sign-off checks of
+the lock, the design description and the bench on its patched copies of the
+RTL and the bench, and the proof of its configuration unit against revision
+B's (``make config-proof``). The change needs revision B's routed database,
+so it runs in ``make signoff REVISION=b1`` only.
+
+====================== ================================================================
+target                 result with ``REVISION=b1``
+====================== ================================================================
+``rtl-copy``           the frozen RTL with ``eco/b/rtl.patch`` and ``eco/b1/rtl.patch``
+                       applied, in ``build/b1/rtl``, and the bench with
+                       ``eco/b1/tb.patch`` in ``build/b1/tb``
+``config-proof``       proof that B1's configuration unit equals revision B's on every
+                       output but bits 12:11 of a STATUS data word, with ``scan_en``
+                       low and from reset
+``eco-paths``          slack of every path through the changed nets and of the flags'
+                       clock leaf, before and after
+``check-masks``        revision B's and B1's GDS compared layer by layer, failing on
+                       any change outside metal and vias
+``check-spares``       the free and the used spare list against the final layout
+``layout-picture``     the routed layout picture, ``doc/layout-b1.png``
+``change-picture``     the close-up of the change, ``doc/layout-b1-change.png``
+====================== ================================================================
+
+Targets
+~~~~~~~
+
+Revision B1 keeps every goal of revision B's configuration (its sign-off
+configuration includes release 1.0's locked limits) and holds its base
+layers, pins, pin order and outline to revision B's final layout. Measured
+figures come from the release 1.3 run, whose sign-off figures equalled those
+recorded with ``--record`` in ``runs/signoff.csv``, and the SS figures from
+the power and drop run at SS on the same layout (``runs/release-1.3.rst``).
+
+========================================= ==================== ================================ ==========================
+target                                     limit                measured                         source
+========================================= ==================== ================================ ==========================
+compute clock, setup at SS with OCV        1.0 ns, +25 ps goal  +69.9 ps slack                   sign-off goals
+hold at SS and TT                          0 ps slack           +30.1 ps at SS, +20.7 ps at TT   sign-off slack
+hold at FF, func and shift                 +10 ps slack         +12.3 ps in both modes           sign-off goals
+scan shift at 100 MHz, setup               0 ps slack           +5.75 ns                         sign-off slack
+power, workload at TT                      76.5 mW              76.19 mW (76.18 in revision B)   sign-off goals
+power, workload at SS                      no limit             71.1 mW                          sign-off power at SS
+mean clock arrival, SS / TT / FF           1.0's +-3 ps         218.7 / 160.0 / 127.0 ps         sign-off goals
+                                                                (217.3 / 160.1 / 128.1)
+port skew                                  8.55 ps              7.4 ps                           sign-off goals
+port register offset, SS / TT / FF         release 1.0's        7.4 / 3.3 / 4.6 ps               sign-off clocks,
+                                           (4.6 / 6.8 / 8.6)    (SS open, as revision B)         ``make check-arrival``
+base layers, pins, pin order, outline      revision B's         equal, cells 2 added, 2          sign-off frozen
+                                                                removed, 0 resized, 0 moved,
+                                                                47 nets rerouted
+masks                                      metal and via only   10 of 37 layers differ, M2 to    ``make check-masks``
+                                                                M6 and V1 to V5
+spare cells                                both lists held      692 free, 22 used               ``make check-spares``
+sticky flags, bits 12:11 of STATUS         specification        15 bench runs pass, the          sign-off bench,
+                                                                configuration unit proved equal  ``make config-proof``
+                                                                to revision B's but those bits
+throughput, latency                        as release 1.0       4.0 symbols a cycle, 22 + skew   bench ``test=workload``
+SLVT share                                 35% of cells         0.35%                            ``make check-slvt``
+static IR drop, 4 mW per SRAM              3% per rail          0.88% (6.2 mV) at TT,            sign-off ir
+                                                                1.09% (6.9 mV) at SS
+size                                       about 50,000 cells   42,750 synthesized, 48,591       sign-off size, slvt check
+                                                                in the final layout
+DRC, LVS, routing                          no violation         none                             sign-off drc, lvs, routing
+coverage                                   90% lines, branches  99.2%, 98.3%                     sign-off coverage
+mutants caught                             85%, 70% control     100%, 100%                       sign-off mutants
+own checks seen to fail                    every one            27 planted faults caught         sign-off faults
+timing views against flat timing           own bound 8 ps       6.4 ps at most                   ``make views-signoff``
+========================================= ==================== ================================ ==========================
+
+The synthesized count of 42,750 cells is that of B1's RTL, which the
+sign-off's equivalence and RTL checks compare the layout against. The
+layout itself keeps revision B's cells. Revision B1's run record
+(``runs/revision-b1-1-spares.rst``) gives the spares used, the nets and the
+slack of every touched path and of the flags' clock leaf before and after.
+
+Status and open points
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B1 ended ``SIGNOFF PASS nlc_b1: 32 passed`` in the release run,
+with the release bars, the record check, ``frozen`` judged against revision
+B's final DEF (base layers, pins, pin order and outline kept, 2 cells added
+and 2 removed, which are the two spare flops renamed to their registers,
+none resized or moved, 47 nets rerouted), every goal of revision B met and
+27 planted faults caught. Of its ten own checks nine pass (scan shift and
+floorplan and scan with the free and used spares exempted, the four-state
+reset of the patched RTL and of its netlist, SLVT share, the LEF, the
+views, both spare lists and the mask comparison), as do the two-step proof
+of the final netlist, the proof of the configuration unit against revision
+B's and the comparison of the views with flat timing. The clock arrival
+check fails at the slow corner's port register offset exactly as on
+revision B, whose tree B1 keeps, with 8.1 ps on the hand-off parasitics
+against release 1.0's 5.3 ps. A change in the metal layers cannot move the
+tree's buffers, so it stays in ``signoff/pending`` for B1 too, and ``make
+signoff REVISION=b1`` exits with an error for that check alone.
+``signoff/pending`` holds the project's two rows for that offset, one for
+revision B and one for B1.
+
+Closed for the revision are the RTL and bench patches on copies, the bench
+on the patched copies with seven planted bugs, the proof of the
+configuration unit, the change on revision B's routed database from spares
+only with every other wire held, the two-step proof of its netlist, the
+free and used spare lists with their checks, the mask comparison, the
+sign-off with ``frozen`` judged and 27 planted faults caught, the hand-off
+views, these notes, CI on the patched copies, and release 1.3.
+
+* The slow corner's port register offset is revision B's (7.4 ps at
+  sign-off, 8.1 ps on the hand-off parasitics, against release 1.0's 4.6
+  and 5.3 ps), since B1 keeps revision B's tree wire for wire. The points of
+  revision B above hold for B1 as well.
+* The two flag flops are plain flops off the scan chains, so scan neither
+  loads nor observes them. Stuck-at faults on the flags, their set, clear
+  and reset gates, the decode and the two multiplexers into bits 12:11 are
+  found only by a functional test of STATUS (Used spares and scan, above).
+* The spare modules beside the response queue gave 20 of their cells to
+  the change (``spare_2_4`` 7, ``spare_config_0_0`` 6, ``spare_config_0_1``
+  5, ``spare_1_5`` 2) and ``spare_2_3`` its two flops, so a later fix there
+  has fewer spares within reach. 692 spares remain.
+* Of the six event timings that the bench aims at around a read's sampling
+  edge R + 2, two cannot occur and were counted 0 in ``test=flags`` and
+  ``test=flag_traffic``. A refused request that counts on R + 2 would end on
+  the read's own edge R, and a word dropped so that it counts on R + 1 would
+  be sampled on R, where the read's own word is sampled (NLC interface,
+  STATUS flags of layout revision B1). The other four are reached.
+* The proofs of the configuration unit (B1 against B) and of the gated
+  units (B against release 1.0) start both copies in one shared state at
+  power-up and then from reset, so they do not show a difference that only
+  an unreset register's power-up value could make.
+* A mutation probe with a second draw (seed 3) on B1's copies, run once
+  outside the sign-off and not repeated since, reported two mutants alive in
+  code that B1 does not change (the coefficient store, line 144, and the
+  reset unit, line 13). The sign-off's own draw caught every mutant. No
+  better test was written for them, since the bench files of that code are
+  locked.
+
+Compact derivative C
+--------------------
+
+Derivative C is the 1.0 GHz block in a smaller outline, for chip
+floorplans that place the 32 instances closer together. Its function,
+latency, ports, budgets and response timing are revision B1's, sticky
+STATUS flags included, and its pins keep release 1.0's order and halves.
+It has its own outline, pin positions, supply straps, feed points, clock
+tree and LEF, so a chip takes it with a floorplan of its own and times it
+with its own views and arrivals. ``make handoff REVISION=c`` builds the
+views into ``build/c/handoff``, and the abstract, the timing views, the pin
+order and the spare list are committed in ``views/c/``. Figures come from
+C's sign-off run with ``--record`` and its power and drop run at SS.
+
+.. image:: layout-c.png
+   :width: 200
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 88.29 um wide and 176.58 um high (1,635 sites by 654 rows,
+15,590 um2), with its origin at the lower left corner, placed unrotated
+with its long edge to the west. The 317 signal pins are on M4 at the west
+edge, 0.084 um deep and 0.024 um high, inputs on the north half and outputs
+on the south half, in release 1.0's order, 0.548 um apart for the inputs
+and 0.566 um for the outputs:
+
+=================== ======= ====================
+pins                 count   centres (um)
+=================== ======= ====================
+``in_sym``           128     176.316 to 106.668
+``in_valid``,        3       106.092 to 105.036
+``in_frame``,
+``in_hold``
+``cfg_in_*``         19      104.460 to 94.620
+``rst_n``            1       94.044
+``clk``              1       93.516
+``scan_en``          1       92.940
+``scan_in``          8       92.412 to 88.572
+``scan_out``         8       87.996 to 84.060
+``cfg_out_*``        19      83.484 to 73.308
+``out_valid``        1       72.732
+``out_sym``          128     72.156 to 0.300
+=================== ======= ====================
+
+``views/c/pin_order.txt`` gives the exact place of every pin, and
+``views/c/nlc.lef`` the abstract, which obstructs M1 to M7 over the whole
+die as release 1.0's does.
+
+Supplies and drop
+~~~~~~~~~~~~~~~~~
+
+The supply pins are vertical M7 straps, 0.544 um wide, from 1.071 um to
+175.509 um above the lower edge, each VDD strap 0.768 um east of a VSS
+strap:
+
+====== ====================================================================
+net     strap centres, x in um
+====== ====================================================================
+VSS     4.712, 12.812, 15.512, 18.212, 26.312, 37.112, 47.912, 58.712,
+        69.512, 80.312
+VDD     5.480, 13.580, 16.280, 18.980, 27.080, 37.880, 48.680, 59.480,
+        70.280, 81.080
+====== ====================================================================
+
+The pairs stand 10.8 um apart, and 2.7 um apart over the deskew column
+from 12.8 um to 19.0 um. The chip's M8 pairs are expected every 10.8 um, the
+first VSS strap 5.4 um above the lower edge, which gives 160 feed points on
+each net (``make feed-points REVISION=c`` holds the sign-off configuration
+to them). The drop of the block alone, with the workload's power and 4 mW
+added for each SRAM, is:
+
+================================= ====================== ======================
+figure                             TT                     SS
+================================= ====================== ======================
+power, one instance                76.22 mW               71.13 mW
+IR drop, VDD                       5.17 mV, 0.74%         5.75 mV, 0.91%
+IR drop, VSS                       6.03 mV, 0.86%         6.70 mV, 1.06%
+power density over the die         4.89 W/mm2             4.56 W/mm2
+chip grid's share of the 3%        2.14%                  1.94%
+================================= ====================== ======================
+
+The worst point is at the coefficient SRAM on both nets. The limit of 3% per
+rail holds from the bumps to the cells, so the chip grid must keep its own
+drop at C's feed points within the share above. C draws about as much as
+revision B1 (76.19 mW at TT) on 80% of the area, so the chip grid carries
+about a quarter more current per area than under release 1.0 or B1
+(4.56 against 3.64 W/mm2 at SS), while its share of the drop is about the same
+as for them, since C's own drop at SS is 1.06% against B1's 1.09%. A
+chip grid sized for release 1.0's current per area and share must be
+checked again for C.
+
+Clock
+~~~~~
+
+``clk`` enters at its west pin and drives one tree, built for C with
+revision B's gated groups. The means are C's own and differ from release
+1.0's, so a top must be balanced to these:
+
+======= ==================== ======================
+corner  mean clock arrival   release 1.0
+======= ==================== ======================
+SS      206.1 ps             217.3 ps
+TT      153.6 ps             160.1 ps
+FF      124.2 ps             128.1 ps
+======= ==================== ======================
+
+Every port register lies within 5.4 ps of the mean at every corner (the
+sign-off's port skew, held to 8.55 ps). The tree's skew is 20.5 ps and the
+worst slew at a register pin 39.6 ps at TT. Hold inside the block is signed
+off with +12.2 ps at FF in both modes, and setup with +65.6 ps at SS.
+Through C's views the boundary slacks read at most 6.7 ps better
+than the sign-off's flat timing, so a top that times C through its views
+keeps 7 ps of hold margin at the block's inputs, as for release 1.0.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spares are 840 cells in 60 modules of revision B's contents, 1.9% of
+the standard cells: 40 on the grid of 5 by 10 over the core, 6 over the
+configuration unit, 4 over the control logic and 10 along the west core
+edge in front of the deskew column, 16.1 um apart. No register lies more
+than 12.4 um from a spare cell (``make check-spares REVISION=c``, which
+fails above 14 um). ``views/c/spares.txt`` lists every spare with its cell,
+place and module. The 120 spare flops are on no chain. The eight chains
+hold 9,173 flops, 1,146 or 1,147 each, and chains 0, 1, 2, 5 and 6 invert.
+``scan_chains.txt`` of C's hand-off gives their order.
+
+Targets
+~~~~~~~
+
+C carries release 1.0's locked limits with the outline goal replaced by a
+die area of at most 15,625 um2, and revision B's goals for setup, hold,
+power and port skew. Measured figures come from C's sign-off run with
+``--record`` (``runs/signoff.csv``) and the SS figures from its power and
+drop run at SS on the same layout.
+
+========================================= ==================== ================================ ==========================
+target                                     limit                measured                         source
+========================================= ==================== ================================ ==========================
+die area                                   15,625 um2           15,590 um2 (88.29 x 176.58 um)   sign-off goals
+compute clock, setup at SS with OCV        1.0 ns, +25 ps goal  +65.6 ps slack                   sign-off goals
+hold at SS and TT                          0 ps slack           +33.1 ps at SS, +20.8 ps at TT   sign-off slack
+hold at FF, func and shift                 +10 ps slack         +12.2 ps in both modes           sign-off goals
+scan shift at 100 MHz, setup               0 ps slack           +5.76 ns                         sign-off slack
+power, workload at TT                      76.5 mW              76.22 mW                         sign-off goals
+power, workload at SS                      no limit             71.13 mW                         sign-off power at SS
+port skew                                  8.55 ps              5.4 ps                           sign-off goals
+mean clock arrival, SS / TT / FF           recorded             206.1 / 153.6 / 124.2 ps         sign-off clocks
+clock slew at the registers, TT            60 ps                39.6 ps                          sign-off clocks
+throughput, latency                        as release 1.0       4.0 symbols a cycle, 22 + skew   bench ``test=workload``
+sticky flags, bits 12:11 of STATUS         specification        B1's bench runs pass on C's RTL  sign-off bench, gatesim
+                                                                and both netlists
+SLVT share                                 35% of cells         0.59%                            ``make check-slvt``
+static IR drop, 4 mW per SRAM              3% per rail          0.86% (6.0 mV) at TT,            sign-off ir
+                                                                1.06% (6.7 mV) at SS
+size                                       about 50,000 cells   42,750 synthesized, 48,756       sign-off size
+                                                                in the final layout
+utilization of the core                    no limit             57.3% starting, 60.7% of the     floorplan check,
+                                                                placer's free rows, 61.7%        placement log
+                                                                routed
+spare cells, reach                         14 um                840 cells, 12.4 um at most       ``make check-spares``
+DRC, LVS, routing                          no violation         none                             sign-off drc, lvs, routing
+coverage                                   90% lines, branches  99.2%, 98.3%                     sign-off coverage
+mutants caught                             85%, 70% control     100%, 100%                       sign-off mutants
+own checks                                 every one passes     8 of 8                           ``make checks``
+own checks seen to fail                    every one            18 planted faults caught         sign-off faults
+final netlist proved equal to the RTL      one step             proved                           ``make equiv-final``
+timing views against flat timing           own bound 8 ps       6.7 ps at most                   ``make views-signoff``
+========================================= ==================== ================================ ==========================
+
+Build and status
+~~~~~~~~~~~~~~~~
+
+C's own stages are the RTL copy with revision B's and B1's patches, its
+floorplan settings, spares along the west edge and the gate move of the
+tree stage, set in ``flow/revisions/c.mk`` with the rules of
+``flow/revisions/c_rules.mk``. ``make signoff REVISION=c`` builds the layout
+from its synthesis, runs the sign-off and the own checks, and proves the
+final netlist against C's RTL in one step. CI runs C's lock, design and
+bench checks, and the flow through its spare cells with the proof of the
+stitched netlist, both early sign-offs and the floorplan and scan check.
+The four floorplans that decided the outline are recorded in
+``runs/derivative-c-1-floorplan.rst``.

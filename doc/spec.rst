@@ -471,24 +471,24 @@ reset for a group that holds reset flops. Function and latency are
 unchanged with ``scan_en`` low. While ``scan_en`` is high every gate is
 open, as in the rest of the block.
 
-========================================== ====== ===== ==========================================
-group                                       flops  gates  enable
-========================================== ====== ===== ==========================================
-shadow coefficient registers                384    8      preload of the output's word, or reset
-response queue entries                      170    5      push into the entry
-coefficient store write data                64     1      write access
-coefficient store read data                 64     1      configuration read, stage 2
-coefficient SRAM read data                  64     1      read completed
-sideband entries                            64     8      write into the eighth, or reset
-parser collected words                      48     1      body word of an open packet
-marker: band target and offset              56     4      accepted skew write, or reset
-marker: band skew and change record         124    4      marker tag, or reset
-marker: switch slot                         8      1      switch taken, or reset
-marker: status flops                        14     1      any event that changes one, or reset
-band skews and written value                30     1      accepted skew write, or reset
-parser header                               14     1      first word of a packet
-response queue held word and reply          17     1      pop
-========================================== ====== ===== ==========================================
+=================================== ===== ===== ======================================
+group                               flops gates enable
+=================================== ===== ===== ======================================
+shadow coefficient registers        384   8     preload of the output's word, or reset
+response queue entries              170   5     push into the entry
+coefficient store write data        64    1     write access
+coefficient store read data         64    1     configuration read, stage 2
+coefficient SRAM read data          64    1     read completed
+sideband entries                    64    8     write into the eighth, or reset
+parser collected words              48    1     body word of an open packet
+marker: band target and offset      56    4     accepted skew write, or reset
+marker: band skew and change record 124   4     marker tag, or reset
+marker: switch slot                 8     1     switch taken, or reset
+marker: status flops                14    1     any event that changes one, or reset
+band skews and written value        30    1     accepted skew write, or reset
+parser header                       14    1     first word of a packet
+response queue held word and reply  17    1     pop
+=================================== ===== ===== ======================================
 
 These 1,121 flops cost about 1.26 uW each at TT when clocked with no data
 change, which the power table of release 1.0's layout showed.
@@ -518,9 +518,9 @@ Spare cells
 A fix in the metal layers alone can only rewire cells that are already
 placed. The fixes most likely to be needed are these.
 
-======================== ====================================================
+========================= ====================================================
 unit                      likely fix
-======================== ====================================================
+========================= ====================================================
 configuration             a status or register bit, a changed decode or
                           response condition, a register load enable
 control (marker, reset,   a changed condition or enable, one more pipeline
@@ -528,7 +528,7 @@ sideband, deskew control) register on a control signal
 input and output ports    a changed valid or marker condition
 datapath (engines,        a changed saturation, rounding or valid condition
 crossbar, correction)
-======================== ====================================================
+========================= ====================================================
 
 Each of these needs at most two flops and about ten gates near the logic
 that it changes. The spares therefore come as modules of 13 cells: two flops
@@ -536,10 +536,14 @@ that it changes. The spares therefore come as modules of 13 cells: two flops
 XOR2, an AOI21 and an OAI21, with one tie-low cell. The library has no
 multiplexer, so the AO22 with a spare inverter on its select serves as one.
 Modules stand on a grid of 5 by 10 over the core, about 19 um apart, so that
-no logic lies more than about 14 um from one. The configuration unit and the
-control logic get denser grids of their own, of 2 by 3 and 2 by 2 modules
-over the middle half of their registers. Grid points on an SRAM or within
-4 um of one are left out.
+logic in the open core lies within about 14 um of one. The configuration
+unit and the control logic get denser grids of their own, of 2 by 3 and 2
+by 2 modules over the middle half of their registers. Grid points on an
+SRAM or within 4 um of one are left out, so the strip between the west edge
+and the deskew column has no module. Measured from each register to the
+nearest spare cell (``make spare-reach``), revision B's final layout has
+its largest distance there, 30.6 um at ``u_port_in.symbol[67]``, and so has
+revision B1. Derivative C adds modules along that edge.
 
 Every input of a spare is tied to its module's tie cell and every output is
 left open. The flops' clock pins are tied as well, so that spares draw no
@@ -629,6 +633,101 @@ Only the nets whose pins change are routed again (47, the clock leaf
 included). Every other wire is held as it is, because the router would
 otherwise move neighbouring wires and clock trunks. No cell is added,
 removed, resized or moved.
+
+Derivative C
+------------
+
+Derivative C is the 1.0 GHz block in a smaller outline, for chip
+floorplans that place the 32 copies closer together. Its function is
+revision B1's, synthesized from the frozen RTL with revision B's and B1's
+patches applied to a copy, so the flags of B1 are ordinary logic in C and
+the reply's bits 12:11 are no longer constant registers. Pins, pin order
+and halves are release 1.0's, and targets are release 1.0's with the die
+area held to at most 15,625 um2 (80% of 19,531 um2). C has its own
+footprint, pin positions and LEF, so a chip takes it with a new
+floorplan.
+
+Outline
+~~~~~~~
+
+The die stays a 2:1 rectangle on the site grid (0.054 um sites and
+0.27 um rows, so the site count is a multiple of 5 and the row count 0.4 of
+it). The largest such outline within 15,625 um2 is 1,635 sites by 654 rows:
+
+================================= ================= =================
+figure                            release 1.0       C
+================================= ================= =================
+die                               98.82 x 197.64 um 88.29 x 176.58 um
+die area                          19,531 um2        15,590 um2
+core                              96.66 x 195.48 um 86.13 x 174.42 um
+core area                         18,895 um2        15,023 um2
+cells at scan size and macros     7,406 + 1,297 um2 7,311 + 1,297 um2
+starting utilization of the core  46.1%             57.3%
+cells on the placer's free rows   46.6%             60.7%
+placement density                 0.6               0.66
+placed utilization, fill left out 49.9% routed      61.7% routed
+pin pitch, inputs / outputs       0.614 / 0.633 um  0.548 / 0.566 um
+================================= ================= =================
+
+The placer reads 60.7% of its free rows taken (a minimum feasible density
+of 0.616), above release 1.0's density of 0.6, so C sets 0.66. A placer
+warning that it changed the density fails C's placement. No outline below
+88.29 x 176.58 um was sought, and there is no larger one within the limit,
+so the outline was fixed only after a floorplan had been routed in detail
+with no violations and +59.0 ps of setup at SS.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement follows the data flow as in release 1.0: pins on the west
+edge, inputs on the north half and outputs on the south half, spread evenly
+over each half; the four deskew SRAMs in one column behind them, band 0 at
+the north end, mirrored so that their pins face east, 30.24 um apart with
+the top 10 um below the die's top edge; the coefficient SRAM on the east
+edge at mid height with its pins facing west. The deskew column's west edge
+stands 12 um from the die edge, 2 um further east than in release 1.0. The
+column is about 118 um long whatever the outline, so in C it takes two
+thirds of the edge, and with release 1.0's place the 6.9 um strip in front
+of it held the port registers of 222 pins and band 2's read word
+registers on wires long enough to break the clock slew limit (71 ps
+against 60) and to move port registers 9.9 ps from the mean clock arrival.
+The 8.9 um strip relieves both (39.6 ps and 5.4 ps). Holding the read
+registers east of their SRAMs was tried as well and crowded the column
+more, because their outputs then run back west.
+
+.. figure:: layout-c.png
+   :width: 240
+
+   Routed layout of derivative C, drawn by ``make layout-picture
+   REVISION=c``.
+
+Spare modules stand on revision B's grid of 5 by 10 over the core, with the
+denser grids over the configuration unit and the control logic, and ten
+more along the west core edge, 16.1 um apart from one step south of the
+deskew column to one step north of it, where the grid's first column falls
+on the column. That is 60 modules of 14 cells (840 cells, 1.9% of the
+cells), and no register of the final layout lies further than 12.4 um from
+a spare cell. In revision B and B1, whose grid leaves the strip in front of
+the column empty, the largest distance is 30.6 um
+(``u_port_in.symbol[67]``).
+
+Power and clock
+~~~~~~~~~~~~~~~
+
+The strap scheme is release 1.0's, written for C's outline: M7 pairs every
+10.8 um with one pair centered on the deskew column and two more 2.7 um to
+either side of it, M6 and M5 straps every 5.4 um, and denser macro grids
+over the SRAMs. The chip's M8 pairs are expected every 10.8 um, which gives
+160 feed points on each net. The block draws about as much as revision B1
+on a fifth less area, so its power density and static drop rise.
+
+The clock tree is built anew from the west pin with revision B's skew bound
+of 30 ps. Leaf buffers of port registers are sized to hold the port
+registers within 3.5 and 7.0 ps of the mean arrival at SS and FF at the
+tree stage, and a clock gate whose branch holds a port register that no
+leaf size reaches may move to a feed within 20 um. C's mean clock arrival
+is its own and is given for the chip's timing in the integration notes,
+while its port skew is held to release 1.0's 8.55 ps.
 
 RTL freeze
 ----------

@@ -64,6 +64,26 @@ run                                        stage       WNS    TNS  hold WNS   ov
 Its overflow is not applicable, since only the 47 changed nets were routed,
 by the detailed router with every other wire held.
 
+Derivative C builds into ``build/c`` with ``REVISION=c``. Its run compared
+four floorplans of the compact outline, each trial in a folder of its own,
+by the router's congestion and routability figures and, for the two that
+were finished, by the sign-off's clock and goal checks:
+
+=========================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+run                                        stage       WNS    TNS  hold WNS   overflow  DRC  area (um2)  time
+=========================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+:doc:`derivative-c-1-floorplan`, A         GDS         +45.2  0    +13.0      0         0    not kept    not kept
+:doc:`derivative-c-1-floorplan`, B         grt         +44.5  0    +12.0      0         n/a  not kept    2.3 min
+:doc:`derivative-c-1-floorplan`, C         grt         +47.9  0    +12.0      0         n/a  not kept    2.1 min
+:doc:`derivative-c-1-floorplan`, D         GDS         +59.0  0    +13.0      0         0    9,270       2.6 min
+=========================================  ==========  =====  ===  =========  ========  ===  ==========  ========
+
+Floorplan D is the layout of derivative C. Its time is from floorplan to
+final database on 4 threads, and B and C ran on 4 threads to global route.
+Floorplan A's sign-off failed
+the clock slew limit and the port skew goal, and floorplans B and C were
+stopped at global route.
+
 Grade run 1 is the layout of release 1.0 timed by the sign-off against the
 grade's clock, so its slacks are sign-off figures and its time is that of
 the sign-off's slack check.
