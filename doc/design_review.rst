@@ -345,7 +345,7 @@ failing cases (C1 to C4).
      - The block's limit stays 3% per rail. The integration notes give C's drop at TT and SS, the chip's remaining share and C's power density for the chip grid.
      - the sign-off's ir check on C (0.86% at TT), the SS power and drop run (1.06%, leaving the chip 1.94% at 4.56 W/mm2 against B1's 3.64), ``make feed-points REVISION=c`` and C's section of the integration notes
    * - C4
-     - The spare grid leaves out points within 4 um of an SRAM, so in C's outline no module lies in the strip in front of the deskew column, where the port registers of 222 of 317 pins sit. Revision B has the same gap: its largest distance from a register to a spare cell measures 30.6 um (``u_port_in.symbol[67]``), against the specification's 14 um.
+     - The spare grid leaves out points within 4 um of an SRAM, so in C's outline no module lies in the strip in front of the deskew column, where the port registers of 222 of 317 pins sit. Revision B has the same gap: its largest distance from a register to a spare cell measures 30.5 um on the released layouts of B and B1 (``g_band[0].u_deskew.before_symbol[17]``, ``make spare-reach``), against the specification's 14 um.
      - low
      - C places ten more modules along the west core edge, from one step south of the column to one step north of it, 16.1 um apart (``SPARE_STRIP``). The largest distance on C's final layout is 12.4 um.
      - ``make check-spares REVISION=c``, which measures the largest distance from any register to a spare cell on the final layout and fails above 14 um; planted fault ``spare_strip_dropped`` of ``signoff/nlc_c.toml``

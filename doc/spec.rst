@@ -542,7 +542,7 @@ by 2 modules over the middle half of their registers. Grid points on an
 SRAM or within 4 um of one are left out, so the strip between the west edge
 and the deskew column has no module. Measured from each register to the
 nearest spare cell (``make spare-reach``), revision B's final layout has
-its largest distance there, 30.6 um at ``u_port_in.symbol[67]``, and so has
+its largest distance there, 30.5 um at ``g_band[0].u_deskew.before_symbol[17]``, and so has
 revision B1. Derivative C adds modules along that edge.
 
 Every input of a spare is tied to its module's tie cell and every output is
@@ -708,8 +708,8 @@ deskew column to one step north of it, where the grid's first column falls
 on the column. That is 60 modules of 14 cells (840 cells, 1.9% of the
 cells), and no register of the final layout lies further than 12.4 um from
 a spare cell. In revision B and B1, whose grid leaves the strip in front of
-the column empty, the largest distance is 30.6 um
-(``u_port_in.symbol[67]``).
+the column empty, the largest distance is 30.5 um
+(``g_band[0].u_deskew.before_symbol[17]``).
 
 Power and clock
 ~~~~~~~~~~~~~~~

@@ -134,7 +134,8 @@ in the power and drop run at SS (``signoff run signoff/nlc_c.toml --only
 power,ir -D power_corner=SS``), 71.13 mW with 0.91% and 1.06%. The
 largest distance from a register to a spare cell is 12.4 um, against
 27.2 um with the west edge's modules left out of the list (the planted
-fault ``spare_strip_dropped``) and 30.6 um in revision B.
+fault ``spare_strip_dropped``) and 30.5 um on revision B's
+and B1's released layouts.
 
 Settings tried and not kept
 ---------------------------
