@@ -18,28 +18,29 @@ deskew column's west edge 10 um from the die edge and its top 10 um below
 the die's, a band pitch of 30.24 um, the coefficient SRAM on the east edge
 at mid height, and 317 pins spread evenly over each half (0.548 um apart
 for the inputs, 0.566 um for the outputs). Placement ran at C's density of
-0.66 without a change by the placer::
+0.66, and the placer kept it: it read 60.7% of its free rows taken and a
+minimum feasible density of 0.616. At release 1.0's density of 0.6 it
+warned and raised the density to 0.61. The router's own figures over the
+column, from ``make congestion``, and the usage script's::
 
-   [INFO GPL-0019] Utilization:                    60.662 %
-   [INFO GPL-0023] Placement target density:       0.6600
-   [INFO GPL-1004] Minimum Feasible Density        0.6159 (cell_area / free_area)
-
-The router's own figures over the column, from ``make congestion``::
-
-   [INFO GRT-9038] Overflow of the first routes: 2564 tracks on 1747 gcell edges, 822 edges short of tracks.
-   [INFO GRT-9011] Tightest area (11.4, 79.8) (13.7, 82.1) um: 94% of what detailed routing can fill; 0.0% of the die is above 100%.
-   [INFO GRT-9041] The design will route. The tightest area, (12.5, 117.4) (14.8, 119.7) um, asks for 93% of what detailed routing fills with ease; 0% of the die asks for over 100%, and what passes 115% adds up to 0 tracks.
    usage: over the column            M6 mean  58.1%, tightest window  88.9% at (10.3 88.9) (12.5 91.2) um
    usage: west of the column         M5 mean  31.4%, tightest window  80.1% at (1.7 88.9) (4.0 91.2) um
+
+put the overflow of the first routes at 2,564 tracks on 1,747 gcell edges,
+the tightest area at 94% of what detailed routing can fill, at (11.4,
+79.8) to (13.7, 82.1) um, and the routability check's tightest area at 93%,
+with no part of the die above 100%. The section on derivative C's
+floorplans in the tools' log excerpts keeps the router's lines of all four
+floorplans.
 
 The tightest area lies over band 2's SRAM, at release 1.0's 94%. Detailed
 routing ended with no violations, and the flow's timing on extracted wires
 read +45.2 ps of setup at SS and +13.0 ps of hold at FF. The sign-off of
 this layout failed two items and passed every other check::
 
-   FAIL  clocks       8 of 10 items passed
+   FAIL  clocks       8 of 10 items passed, 384 s
            fail slew/func/TT: 71.433 ps (at most 60), g_band[2].u_deskew.u_ram.read_word[14]$_DFF_P_/CLK; 64 of 9173 pins over
-   FAIL  goals        7 of 8 items passed
+   FAIL  goals        7 of 8 items passed, 0 s
            fail port_skew_ns: 0.009918 (at most 0.0085516)
 
 Both misses lie in the strip between the west edge and the column. That
@@ -90,14 +91,14 @@ loses 2 um of width. At the tree stage, the clock gate of
 ``u_sideband.g_entry[1]`` was hung on a feed 20 um away at most
 (``PORT_GATE_REACH``), which brought every port register within its bounds
 of 3.5 and 7.0 ps (``cts: ... all port registers from 1.75 to 0.89 of the
-bounds``).
+bounds``). The router's figures and the usage script's::
 
-::
-
-   [INFO GRT-9038] Overflow of the first routes: 1198 tracks on 770 gcell edges, 267 edges short of tracks.
-   [INFO GRT-9011] Tightest area (12.5, 58.1) (14.8, 60.4) um: 91% of what detailed routing can fill; 0.0% of the die is above 100%.
-   [INFO GRT-9041] The design will route. The tightest area, (4.6, 96.9) (6.8, 99.2) um, asks for 95% of what detailed routing fills with ease; 0% of the die asks for over 100%, and what passes 115% adds up to 0 tracks.
    usage: over the column            M6 mean  43.6%, tightest window  82.1% at (12.5 58.7) (14.8 61.0) um
+
+put the overflow of the first routes at 1,198 tracks on 770 gcell edges,
+the tightest area at 91% at (12.5, 58.1) to (14.8, 60.4) um, over band 3's
+SRAM, and the routability check's tightest area at 95%, in band 2's pin
+strip at (4.6, 96.9) to (6.8, 99.2) um.
 
 Detailed routing went from 4,317 violations after the first pass to none
 after the sixth, and ended with none after the repair on extracted wires.
