@@ -245,15 +245,30 @@ check-grade-placed: $(LAYOUT)/3_place_pins.txt
 # continuous integration
 # Release 1.0 first, then each grade and each revision through placement.
 GRADES := 1g2
-REVISIONS := b b1 c
+REVISIONS := b b1
+# Derivative C shares no build folder with the others, so its part runs
+# beside theirs, with its output shown once it ends.
+SIDE_REVISIONS := c
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 CI_STEPS ?= equiv early-synth $(if $(GRADE),check-grade-placed,queue-proof) check-floorplan early-place
 
 ci: $(CI_STEPS) $(TB_COPY_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
-	$(if $(GRADE)$(REVISION),,for grade in $(GRADES); do $(MAKE) --no-print-directory ci GRADE=$$grade || exit 1; done)
-	$(if $(GRADE)$(REVISION),,for revision in $(REVISIONS); do $(MAKE) --no-print-directory ci REVISION=$$revision || exit 1; done)
+	$(if $(GRADE)$(REVISION),,pids=; for revision in $(SIDE_REVISIONS); do \
+		mkdir -p $(BUILD)/$$revision; \
+		$(MAKE) --no-print-directory ci REVISION=$$revision > $(BUILD)/$$revision/ci.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory ci GRADE=$$grade || { status=1; break; }; done; \
+	[ $$status -ne 0 ] || for revision in $(REVISIONS); do \
+		$(MAKE) --no-print-directory ci REVISION=$$revision || { status=1; break; }; done; \
+	set -- $$pids; \
+	for revision in $(SIDE_REVISIONS); do \
+		wait $$1 || status=1; shift; \
+		echo "--- ci REVISION=$$revision"; cat $(BUILD)/$$revision/ci.log; \
+	done; \
+	exit $$status)
 
 # sign-off from a clean checkout
 # The feed points in the sign-off configuration are a copy of what the
