@@ -108,4 +108,5 @@ run                                    result
 :doc:`release-1.1`                     release 1.1, both grades ``SIGNOFF PASS`` with the release bars
 :doc:`release-1.2`                     release 1.2, release 1.0, the grade and revision B ``SIGNOFF PASS``, the SHA-256 of every final layout
 :doc:`release-1.3`                     release 1.3, release 1.0, the grade, revisions B and B1 ``SIGNOFF PASS``, the SHA-256 of every final layout
+:doc:`release-1.4`                     release 1.4, the four released layouts byte for byte and derivative C, all ``SIGNOFF PASS``, the SHA-256 of every final layout
 =====================================  ====================================================
