@@ -20,7 +20,7 @@ foreach vt {LVT SLVT} {
         $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-lappend libraries $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeram7_128x64.lib
+lappend libraries $lib_dir/$env(DESKEW_MACRO).lib $lib_dir/fakeram7_128x64.lib
 read_liberty $libraries
 
 # cells
