@@ -19,6 +19,9 @@ ifneq ($(REVISION),)
 include flow/revisions/$(REVISION).mk
 endif
 
+# the deskew register file, which a derivative may change
+DESKEW_MACRO ?= fakeregfile_64x64
+
 THREADS ?= 8
 override THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 GROUPS_SWEEP := 1 2 3
@@ -95,7 +98,7 @@ $(TB_COPY_FILES) &: $(BUILD)/tb.sha
 	rm -rf $(BUILD)/tb
 	mkdir -p $(BUILD)/tb
 	cp $(FROZEN_TB) $(BUILD)/tb/
-	patch -p1 -s -d $(BUILD) < $(TB_PATCH)
+	$(foreach patch,$(TB_PATCH),patch -p1 -s -d $(BUILD) < $(patch) &&) true
 endif
 
 .PHONY: tb-copy
@@ -109,7 +112,7 @@ $(SYNTH)/inputs.sha: $(SYNTH_INPUTS) FORCE
 
 $(SYNTH_NETLIST): $(SYNTH)/inputs.sha
 	$(check_rtl)
-	$(SYNTHESIS) $(SYNTH) $(THREADS) $(TOP) $(SDC_FUNC) $(RTL) > $(SYNTH)/synth.log 2>&1 \
+	DESKEW_MACRO=$(DESKEW_MACRO) $(SYNTHESIS) $(SYNTH) $(THREADS) $(TOP) $(SDC_FUNC) $(RTL) > $(SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH)/synth.log; exit 1; }
 	@cat $(SYNTH)/summary.txt
 
@@ -127,7 +130,7 @@ $(BUILD)/groups/%/$(TOP).v: $(BUILD)/groups/%/inputs.sha
 	for file in $(RTL); do mkdir -p $(@D)/rtl-copy/$$(dirname $$file) && cp $$file $(@D)/rtl-copy/$$file || exit 1; done
 	sed -i -E 's/(parameter int GROUPS = )[0-9]+;/\1$*;/' $(@D)/rtl-copy/$(PACKAGE)
 	grep -q 'parameter int GROUPS = $*;' $(@D)/rtl-copy/$(PACKAGE)
-	$(SYNTHESIS) $(@D) $(THREADS) $(TOP) $(SDC_FUNC) $(addprefix $(@D)/rtl-copy/,$(RTL)) > $(@D)/synth.log 2>&1 \
+	DESKEW_MACRO=$(DESKEW_MACRO) $(SYNTHESIS) $(@D) $(THREADS) $(TOP) $(SDC_FUNC) $(addprefix $(@D)/rtl-copy/,$(RTL)) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 
 $(BUILD)/groups/groups.txt: $(foreach groups,$(GROUPS_SWEEP),$(BUILD)/groups/$(groups)/$(TOP).v)

@@ -6,7 +6,7 @@ set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $platform/lef/$::env(DESKEW_MACRO).lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_verilog $::env(SYNTH_NETLIST)
 link_design nlc
@@ -61,7 +61,7 @@ set deskew {}
 set coefficient {}
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
-        fakeregfile_64x64 { lappend deskew $inst }
+        $::env(DESKEW_MACRO) { lappend deskew $inst }
         fakeram7_128x64 { lappend coefficient $inst }
     }
 }
@@ -105,7 +105,8 @@ set column_top [expr {$die_height - [setting COLUMN_TOP 10.0]}]
 set band_pitch [setting BAND_PITCH 30.24]
 foreach pair [lsort -integer -index 0 $bands] {
     lassign $pair band inst
-    set y [expr {2.16 * floor(($column_top - 28.0) / 2.16) - $band * $band_pitch}]
+    set height [expr {double([[$inst getMaster] getHeight]) / $unit}]
+    set y [expr {2.16 * floor(($column_top - $height) / 2.16) - $band * $band_pitch}]
     place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation MY
 }
 

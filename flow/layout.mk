@@ -2,7 +2,8 @@ LAYOUT := $(BUILD)/layout
 LAYOUT_THREADS := $(shell threads=$(THREADS); echo $$((threads < 8 ? threads : 8)))
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT) \
 	NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) \
-	SHIFT_SDC_FILE=$(SDC_SHIFT) LAYOUT_PROCS=$(LAYOUT_PROCS) $(GRADE_LAYOUT_ENV)
+	SHIFT_SDC_FILE=$(SDC_SHIFT) LAYOUT_PROCS=$(LAYOUT_PROCS) DESKEW_MACRO=$(DESKEW_MACRO) \
+	$(GRADE_LAYOUT_ENV)
 
 # A grade's own settings reach the layout scripts as variables of the
 # environment, and count in the digest of every stage.
@@ -118,7 +119,7 @@ final: $(LAYOUT)/6_final.odb
 # The SRAMs have no layout in the platform and stay as empty cells.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_64x64.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/$(DESKEW_MACRO).lef \
 	$(PLATFORM)/lef/fakeram7_128x64.lef
 GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
@@ -160,7 +161,7 @@ congestion: $(LAYOUT)/5_1_grt.odb $(LAYOUT)/5_1_grt.def scripts/route_guides.tcl
 		|| { tail -20 $(LAYOUT)/congestion.log; exit 1; }
 	@grep $(ROUTER_CONGESTION_LINES) $(LAYOUT)/congestion.log
 	@grep '^routability:' $(LAYOUT)/congestion.log
-	python3 scripts/route_usage.py --def $(LAYOUT)/5_1_grt.def --guide $(LAYOUT)/congestion.guide \
+	python3 scripts/route_usage.py --def $(LAYOUT)/5_1_grt.def --guide $(LAYOUT)/congestion.guide --column-master $(DESKEW_MACRO) \
 		$(addprefix --lef ,$(GDS_LEFS)) > $(LAYOUT)/congestion_usage.txt
 	@cat $(LAYOUT)/congestion_usage.txt
 

@@ -10,7 +10,7 @@ set core_left [expr {double([[$block getCoreArea] xMin]) / $unit}]
 set column_left 1e9
 set column_right -1e9
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    if {[[$inst getMaster] getName] eq $::env(DESKEW_MACRO)} {
         set column_left [expr {min($column_left, double([[$inst getBBox] xMin]) / $unit)}]
         set column_right [expr {max($column_right, double([[$inst getBBox] xMax]) / $unit)}]
     }
@@ -42,7 +42,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # deskew SRAMs
 # M5 every 1.35 um holds each V4 pair on the M4 supply pins to 0.7 mV.
-define_pdn_grid -name deskew -macro -cells fakeregfile_64x64 -halo 2 -voltage_domains CORE
+define_pdn_grid -name deskew -macro -cells $::env(DESKEW_MACRO) -halo 2 -voltage_domains CORE
 add_pdn_stripe -grid deskew -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid deskew -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid deskew -layers {M4 M5}

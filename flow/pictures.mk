@@ -4,7 +4,7 @@
 # doc/placement-units.png is committed, so it is made on request only. The
 # caption names the commit of the placement, and a dirty tree shows in it.
 UNIT_PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram7_128x64.lef)
+	asap7sc7p5t_28_SL_1x_220121a.lef $(DESKEW_MACRO).lef fakeram7_128x64.lef)
 
 placement-units-picture: $(LAYOUT)/3_place.def flow/unit_picture.py
 	$(PYTHON_EXE) flow/unit_picture.py --def $< $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) \

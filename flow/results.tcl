@@ -6,7 +6,7 @@ proc read_block_lefs {platform} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-    read_lef $platform/lef/fakeregfile_64x64.lef
+    read_lef $platform/lef/$::env(DESKEW_MACRO).lef
     read_lef $platform/lef/fakeram7_128x64.lef
 }
 

@@ -108,7 +108,7 @@ if {[info exists ::env(SPARE_STRIP)]} {
     set south 1e12
     set north -1e12
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        if {[[$inst getMaster] getName] eq $::env(DESKEW_MACRO)} {
             set south [expr {min($south, [[$inst getBBox] yMin])}]
             set north [expr {max($north, [[$inst getBBox] yMax])}]
         }

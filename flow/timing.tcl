@@ -4,7 +4,7 @@ source $::env(LAYOUT_PROCS)
 # The slow cells are read first, so that pins, functions and units come from
 # them. The SRAMs have one typical view, which serves both corners.
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set macro_libs [list $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeram7_128x64.lib]
+set macro_libs [list $lib_dir/$::env(DESKEW_MACRO).lib $lib_dir/fakeram7_128x64.lib]
 foreach {corner tag} {slow SS fast FF} {
     set corner_libs($corner) {}
     foreach vt {LVT SLVT} {

@@ -14,7 +14,7 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/$::env(DESKEW_MACRO).lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 
 # routed block and the hand-off parasitics

@@ -16,7 +16,7 @@ $(ARRIVAL_INPUTS):
 $(ARRIVAL)/%.txt: $(ARRIVAL_INPUTS) $(SDC_FUNC) scripts/clock_arrival.tcl
 	mkdir -p $(@D)
 	ARRIVAL_CORNER=$* ARRIVAL_NETLIST=$(HANDOFF)/nlc.v ARRIVAL_SPEF=$(HANDOFF)/nlc.spef ARRIVAL_SDC=$(SDC_FUNC) \
-		ARRIVAL_TABLE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT_RUN) scripts/clock_arrival.tcl \
+		ARRIVAL_TABLE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DESKEW_MACRO=$(DESKEW_MACRO) $(LAYOUT_RUN) scripts/clock_arrival.tcl \
 		> $(ARRIVAL)/$*.log 2>&1 \
 		|| { rm -f $@; tail -5 $(ARRIVAL)/$*.log; echo "FAIL clock arrival $*: no table, see $(ARRIVAL)/$*.log"; exit 1; }
 	@grep '^clock arrival' $(ARRIVAL)/$*.log

@@ -88,7 +88,7 @@ set deskew {}
 set coefficient {}
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
-        fakeregfile_64x64 { lappend deskew $inst }
+        $::env(DESKEW_MACRO) { lappend deskew $inst }
         fakeram7_128x64 { lappend coefficient $inst }
     }
 }

@@ -16,7 +16,7 @@ foreach vt {LVT SLVT} {
         read_liberty $file
     }
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/$::env(DESKEW_MACRO).lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 read_db $::env(SURVEY_DATABASE)
 # the tree is built, so the port budgets count from the mean clock arrival

@@ -2,7 +2,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_BOUND_PS := 8
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_SDC=$(HANDOFF)/nlc.sdc
+VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_SDC=$(HANDOFF)/nlc.sdc DESKEW_MACRO=$(DESKEW_MACRO)
 
 .PHONY: check-views views-signoff
 
