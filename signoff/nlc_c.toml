@@ -207,6 +207,14 @@ build = "make -s REVISION=c C_DENSITY=0.6 THREADS=4 build/c/layout/3_place.odb"
 command = "make -s -o build/c/layout/3_place.odb check-density REVISION=c THREADS=4"
 says = "FAIL placement density: the placer changed the density that C sets"
 
+# the same check with the placement log gone, which it must not read as clean
+[[fault]]
+name = "density_log_missing"
+needs = ["build/c/layout/3_place.odb", "build/c/layout/3_place.log"]
+build = "rm build/c/layout/3_place.log"
+command = "make -s -o build/c/layout/3_place.odb check-density REVISION=c THREADS=4"
+says = "FAIL placement density: no placement log build/c/layout/3_place.log"
+
 # planted bugs of the sticky STATUS flags, as for revision B1, in C's
 # patched copy of the RTL
 [[fault]]
