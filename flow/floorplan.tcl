@@ -60,9 +60,11 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, ut
 set deskew {}
 set coefficient {}
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        $::env(DESKEW_MACRO) { lappend deskew $inst }
-        fakeram7_128x64 { lappend coefficient $inst }
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq $::env(DESKEW_MACRO)} {
+        lappend deskew $inst
+    } elseif {$master_name eq "fakeram7_128x64"} {
+        lappend coefficient $inst
     }
 }
 if {[llength $deskew] != 4 || [llength $coefficient] != 1} {

@@ -87,9 +87,11 @@ puts [format "note placed_utilization: %.2f%% of the core in %s, cells, taps, sp
 set deskew {}
 set coefficient {}
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        $::env(DESKEW_MACRO) { lappend deskew $inst }
-        fakeram7_128x64 { lappend coefficient $inst }
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq $::env(DESKEW_MACRO)} {
+        lappend deskew $inst
+    } elseif {$master_name eq "fakeram7_128x64"} {
+        lappend coefficient $inst
     }
 }
 result [expr {[llength $deskew] == 4 && [llength $coefficient] == 1}] macro_count \
