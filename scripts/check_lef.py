@@ -728,6 +728,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--technology", required=True)
+    parser.add_argument("--pins-only", action="store_true",
+                        help="hold only the outline, the signal pins and their order, as against another layout's LEF")
     args = parser.parse_args()
 
     try:
@@ -754,6 +756,15 @@ def main():
         outline = check_outline(macro, name, layout)
         lef_pins = check_signal_pins(macro, layout)
         check_pin_order(entries, lef_pins, layout.units)
+        if args.pins_only:
+            if findings:
+                print(f"FAIL pins: {len(findings)} findings against {args.lef}")
+                return 1
+            width, height = outline[:2]
+            units = layout.units
+            print(f"PASS pins: outline of {microns(width, units)} x {microns(height, units)} um and "
+                  f"{len(lef_pins)} signal pins in place and order as in {args.lef}")
+            return 0
         straps = check_supplies(macro, layout)
         above, routing = check_layers(macro, layout, technology, outline)
     except Unreadable as error:

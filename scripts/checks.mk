@@ -62,7 +62,15 @@ MASK_CHECK = $(MAKE) --no-print-directory -s check-masks
 # A layout with a footprint of its own sets ARRIVAL_HELD empty: its clock
 # arrival is recorded for the chip, not held to release 1.0's.
 ARRIVAL_HELD ?= $(SPARE_LIST)
-CHECK_COUNT := $(if $(SPARE_LIST),$(if $(ECO_START),10,$(if $(ARRIVAL_HELD),9,8)),7)
+# A layout that keeps another's footprint sets PIN_BASE_LEF and
+# PIN_BASE_ORDER to that layout's committed abstract and pin order, to which
+# its final DEF's outline, pins and pin order are held.
+PIN_BASE_LEF ?=
+PIN_BASE_ORDER ?=
+PINS_CHECK = python3 scripts/check_lef.py --pins-only --lef $(PIN_BASE_LEF) --def $(FINAL_DEF) \
+	--pin-order $(PIN_BASE_ORDER) --technology $(TECH_LEF)
+CHECK_COUNT := $(words scan reset reset-synthesis slvt floorplan lef views $(if $(SPARE_LIST),spares) \
+	$(if $(ARRIVAL_HELD),arrival) $(if $(ECO_START),masks) $(if $(PIN_BASE_LEF),pins))
 
 $(CHECK_TARGETS) checks: private override THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS) checks: | $(CHECKS)
@@ -87,6 +95,11 @@ check-floorplan-final: $(FLOORPLAN_DATABASE)
 
 check-lef: $(ABSTRACT) $(FINAL_DEF) $(PIN_ORDER)
 	@$(LEF_CHECK)
+
+.PHONY: check-pins
+check-pins: $(FINAL_DEF)
+	$(if $(PIN_BASE_LEF),,$(error check-pins needs a PIN_BASE_LEF))
+	@$(PINS_CHECK)
 
 # Without a list these stop before the layout is brought up to date.
 check-spares: $(if $(SPARE_LIST),$(FINAL_DEF))
@@ -119,5 +132,6 @@ checks: $(SCAN_NETLIST) $(LIBERTY_LIST) $(RTL) $(SYNTH_NETLIST) $(MACRO_MODELS) 
 	$(if $(SPARE_LIST),( $(SPARES_CHECK) ) || failed=$$((failed + 1));) \
 	$(if $(ARRIVAL_HELD),( $(ARRIVAL_CHECK) ) || failed=$$((failed + 1));) \
 	$(if $(ECO_START),( $(MASK_CHECK) ) || failed=$$((failed + 1));) \
+	$(if $(PIN_BASE_LEF),( $(PINS_CHECK) ) || failed=$$((failed + 1));) \
 	echo "checks: $$failed of $(CHECK_COUNT) failed"; \
 	[ $$failed -eq 0 ]
