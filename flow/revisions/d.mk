@@ -1,0 +1,51 @@
+# deep-skew derivative D of the 1.0 GHz block: revision B1's function with
+# skews of 0 to 128 symbols, in release 1.0's footprint and pins
+BUILD := build/d
+DESIGN_FILE := design_d.json
+SIGNOFF_NAME := nlc_d
+VIEWS_FOLDER := views/d
+LAYOUT_PICTURE := doc/layout-d.png
+
+# RTL and bench
+# D's wider skew, patched onto a copy of the frozen RTL after revision B's
+# clock gates and revision B1's sticky flags; the bench is B1's with D's
+# patch on top.
+RTL_COPY := yes
+RTL_PATCH := eco/b/rtl.patch eco/b1/rtl.patch eco/d/rtl.patch
+TB_PATCH := eco/b1/tb.patch eco/d/tb.patch
+DESKEW_MACRO := fakeregfile_128x64
+REVISION_RULES := flow/revisions/d_rules.mk
+
+# CI runs the lock, design and bench checks on the patched copies, and the
+# flow through placement with its proof, early sign-off and floorplan check.
+CI_CHECKS := lock,design,bench
+CI_STEPS := equiv early-synth queue-proof check-floorplan early-place
+
+# floorplan
+# Release 1.0's outline and pins. The 128x64 register files stand at a pitch
+# of 36.72 um, 17 steps of 2.16 um, so their pins stay on the M4 tracks.
+GRADE_LAYOUT_ENV := DIE_WIDTH=98.82 DESKEW_MACRO=$(DESKEW_MACRO) BAND_PITCH=36.72
+D_COLUMN_X ?= 12
+GRADE_LAYOUT_ENV += COLUMN_X=$(D_COLUMN_X)
+
+# spares and power recovery, as for derivative C
+GRADE_LAYOUT_ENV += SPARE_STRIP=17 CTS_START=$(LAYOUT)/3_spares.odb GRT_START=$(LAYOUT)/4_recover.odb
+PLACED = $(LAYOUT)/3_spares
+GRT_START = $(LAYOUT)/4_recover.odb
+
+# clock tree
+# Revision B's skew bound, root buffers and port register offsets, with C's
+# move of a port branch's gate to a feed within 20 um.
+GRADE_LAYOUT_ENV += CLOCK_SKEW=30 CLOCK_ARRIVAL="228.4 134.7" PORT_OFFSET="3.5 7.0" PORT_GATE_REACH=20
+
+# hold margin: revision B's
+GRADE_LAYOUT_ENV += HOLD_MARGIN=12
+
+# spare cells, exempt from the scan checks, every register within 14 um of
+# one; the clock arrival is held to release 1.0's
+SPARE_LIST := views/d/spares.txt
+SPARE_REACH := 14
+
+# outline, pins and pin order held to release 1.0's
+PIN_BASE_LEF := views/nlc.lef
+PIN_BASE_ORDER := views/pin_order.txt
