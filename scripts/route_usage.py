@@ -174,6 +174,7 @@ def main():
     # macro obstructions, in the orientation of each macro
     blocked = list(straps)
     column = [1e9, 1e9, -1e9, -1e9]
+    memories = []
     for name, master, x, y, orient in macros:
         if orient not in ("N", "FN", "S", "FS"):
             sys.exit(f"route usage: {name} is turned ({orient}), which is not handled")
@@ -186,6 +187,7 @@ def main():
             blocked.append((layer, x + x0, y + y0, x + x1, y + y1))
         if master == args.column_master:
             column = [min(column[0], x), min(column[1], y), max(column[2], x + width), max(column[3], y + height)]
+            memories.append((x, y, x + width, y + height))
     if column[0] > column[2]:
         sys.exit(f"route usage: no {args.column_master} in {args.def_file}")
 
@@ -207,6 +209,12 @@ def main():
         "strip east of the column": rows & (x > column[2]) & (x <= column[2] + args.strip),
         "rest of the die": ~(rows & (x <= column[2] + args.strip)),
     }
+
+    # each band's memory, band 0 at the top of the column
+    for band, (x0, y0, x1, y1) in enumerate(sorted(memories, key=lambda box: -box[1])):
+        beside = (y > y0) & (y < y1)
+        regions[f"over band {band}'s memory"] = beside & (x >= x0) & (x <= x1)
+        regions[f"west of band {band}'s memory"] = beside & (x < x0)
     print(f"usage: column ({column[0]:.2f} {column[1]:.2f}) ({column[2]:.2f} {column[3]:.2f}) um, "
           f"gcell {gcell:.2f} um, windows of {args.window} x {args.window} gcells")
 
