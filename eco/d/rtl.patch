@@ -1,17 +1,17 @@
 Deep-skew derivative D of the 1.0 GHz block, applied after eco/b/rtl.patch
 and eco/b1/rtl.patch to a copy of the frozen RTL. The programmed skew of each
 band runs from 0 to 128 slots. A SKEW write takes bits 7:0 and a value above
-128 is refused with the address status, as a value above 32 was before, and
-a SKEW read returns all 8 bits. Each band's deskew memory is the two-port
+128 is refused with the address status, as a value above 32 was before, and a
+SKEW read returns all 8 bits. Each band's deskew memory is the two-port
 128x64 register file, which holds 256 slots at two slots per word, so the
 write slot, both streams' read addresses and the sideband indices gain the
-bits to span 256 slots. Sequence numbers grow from 8 to 9 bits: the change
-logic's slot, before and target numbers then stay unambiguous over the
-deepest lag of 148 slots, and the slicer's comparison for the coefficient
-switch covers a band that is 133 slots behind the switch marker as well as
-one that a skew change moved 128 slots past it. The sideband holds 256 valid
-bits with a clock gate for every eight, as before. Latency, hold, reset, the
-coefficient switch and the response timing are those of revision B1.
+bits to span 256 slots. Sequence numbers grow from 8 to 9 bits, because the
+slicer's comparison for the coefficient switch must tell a band 131 slots
+behind the switch marker from one that a skew change moved 128 slots past
+it. The change logic's slot, before and target numbers and the streams' slot
+numbers share that width. The sideband holds 256 valid bits with a clock gate
+for every eight, as before. Latency, hold, reset, the coefficient switch and
+the response timing are those of revision B1.
 
 diff -u a/rtl/nlc.sv b/rtl/nlc.sv
 --- a/rtl/nlc.sv
