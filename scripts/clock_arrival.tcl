@@ -26,7 +26,7 @@ foreach vt {LVT SLVT} {
 read_liberty $lib_dir/$::env(DESKEW_MACRO).lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_128x64 $::env(DESKEW_MACRO)} {
+foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_128x64 $::env(DESKEW_MACRO)] {
     read_lef $platform/lef/$lef.lef
 }
 

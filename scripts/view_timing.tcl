@@ -29,7 +29,7 @@ proc clock_arrival {pin} {
 }
 
 if {$session eq "flat"} {
-    foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_128x64 $::env(DESKEW_MACRO)} {
+    foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_128x64 $::env(DESKEW_MACRO)] {
         read_lef $platform/lef/$lef.lef
     }
     read_verilog $::env(VIEW_NETLIST)

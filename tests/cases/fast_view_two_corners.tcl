@@ -12,6 +12,7 @@ foreach corner {FF SS} {
     }
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 
 read_db $::env(FAULT_INPUT)
