@@ -112,6 +112,21 @@ foreach pair [lsort -integer -index 0 $bands] {
     place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation MY
 }
 
+# M5 kept off the deskew pins
+# The 128x64 register file's M4 supply stripes end 0.024 um from its signal
+# pins, so a via dropped onto a pin brings its M4 enclosure within spacing of
+# a stripe end. PIN_EDGE_BLOCKAGE, in um beyond the pin edge, blocks M5 along
+# that edge, and the router then leaves each pin on M4 before it turns up.
+if {[info exists ::env(PIN_EDGE_BLOCKAGE)]} {
+    set m5 [[$db getTech] findLayer M5]
+    foreach inst $deskew {
+        set box [$inst getBBox]
+        set edge [$box xMax]
+        odb::dbObstruction_create $block $m5 [expr {$edge - round(0.15 * $unit)}] [$box yMin] \
+            [expr {$edge + round($::env(PIN_EDGE_BLOCKAGE) * $unit)}] [$box yMax]
+    }
+}
+
 # coefficient SRAM on the east core edge at mid height, pins facing west
 set inst [lindex $coefficient 0]
 set width [expr {double([[$inst getMaster] getWidth]) / $unit}]

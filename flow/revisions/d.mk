@@ -24,9 +24,12 @@ CI_STEPS := equiv early-synth queue-proof check-floorplan early-place
 # floorplan
 # Release 1.0's outline and pins. The 128x64 register files stand at a pitch
 # of 36.72 um, 17 steps of 2.16 um, so their pins stay on the M4 tracks.
-GRADE_LAYOUT_ENV := DIE_WIDTH=98.82 DESKEW_MACRO=$(DESKEW_MACRO) BAND_PITCH=36.72
-D_COLUMN_X ?= 12
-GRADE_LAYOUT_ENV += COLUMN_X=$(D_COLUMN_X)
+GRADE_LAYOUT_ENV = DIE_WIDTH=98.82 DESKEW_MACRO=$(DESKEW_MACRO) BAND_PITCH=36.72
+
+# The register file's supply stripes end 0.024 um from its pins, so M5 is
+# blocked for 0.1 um beyond its pin edge: with vias on the pins, the router
+# left 1,257 spacing violations at the pins (derivative D run 1).
+GRADE_LAYOUT_ENV += PIN_EDGE_BLOCKAGE=0.1
 
 # spares and power recovery, as for derivative C
 GRADE_LAYOUT_ENV += SPARE_STRIP=17 CTS_START=$(LAYOUT)/3_spares.odb GRT_START=$(LAYOUT)/4_recover.odb
