@@ -204,12 +204,19 @@ if {[info exists ::env(CLOCK_ARRIVAL)]} {
         [mean_clock_arrival clk func_slow] [mean_clock_arrival clk func_fast] $target $fast_target]
 
     # root buffers
+    # Two in series by default. ROOT_BUFFERS=1 keeps one, for a tree whose
+    # means lie closer to their targets than the least delay of a pair.
     set port [$block findBTerm clk]
     set port_net [$port getNet]
     lassign [center [[lindex [$port getBPins] 0] getBBox]] x y
+    set root_count 2
+    if {[info exists ::env(ROOT_BUFFERS)]} {
+        set root_count $::env(ROOT_BUFFERS)
+    }
+    set indices [expr {$root_count == 1 ? {0} : {0 1}}]
     set pads {}
     set pad_nets {}
-    foreach index {0 1} {
+    foreach index $indices {
         set pad [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clock_root_pad_$index]
         set pad_net [odb::dbNet_create $block clock_root_net_$index]
         $pad_net setSigType CLOCK
@@ -221,23 +228,28 @@ if {[info exists ::env(CLOCK_ARRIVAL)]} {
     foreach iterm [$port_net getITerms] {
         if {[$iterm isInputSignal]} {
             $iterm disconnect
-            $iterm connect [lindex $pad_nets 1]
+            $iterm connect [lindex $pad_nets end]
         }
     }
     [[lindex $pads 0] findITerm A] connect $port_net
     [[lindex $pads 0] findITerm Y] connect [lindex $pad_nets 0]
-    [[lindex $pads 1] findITerm A] connect [lindex $pad_nets 0]
-    [[lindex $pads 1] findITerm Y] connect [lindex $pad_nets 1]
+    if {$root_count == 2} {
+        [[lindex $pads 1] findITerm A] connect [lindex $pad_nets 0]
+        [[lindex $pads 1] findITerm Y] connect [lindex $pad_nets 1]
+    }
     estimate_parasitics -placement
 
     # root buffer sizes
     set best {}
     set best_error 1e9
     set sizes {2 3 4f 6f 8 12f 16f 24}
+    set second_sizes [expr {$root_count == 1 ? {none} : $sizes}]
     foreach first $sizes {
-        foreach second $sizes {
+        foreach second $second_sizes {
             swap_to [lindex $pads 0] BUFx${first}_ASAP7_75t_L
-            swap_to [lindex $pads 1] BUFx${second}_ASAP7_75t_L
+            if {$root_count == 2} {
+                swap_to [lindex $pads 1] BUFx${second}_ASAP7_75t_L
+            }
             set error [arrival_error $target $fast_target]
             if {$error < $best_error} {
                 set best [list BUFx$first BUFx$second]
@@ -247,9 +259,13 @@ if {[info exists ::env(CLOCK_ARRIVAL)]} {
     }
     lassign $best first second
     swap_to [lindex $pads 0] ${first}_ASAP7_75t_L
-    swap_to [lindex $pads 1] ${second}_ASAP7_75t_L
+    if {$root_count == 2} {
+        swap_to [lindex $pads 1] ${second}_ASAP7_75t_L
+    } else {
+        set second none
+    }
     if {$unpadded_error <= $best_error} {
-        foreach iterm [[lindex $pad_nets 1] getITerms] {
+        foreach iterm [[lindex $pad_nets end] getITerms] {
             if {[$iterm isInputSignal]} {
                 $iterm disconnect
                 $iterm connect $port_net
