@@ -37,9 +37,14 @@ PLACED = $(LAYOUT)/3_spares
 GRT_START = $(LAYOUT)/4_recover.odb
 
 # clock tree
-# Revision B's skew bound, root buffers and port register offsets, with C's
-# move of a port branch's gate to a feed within 20 um.
-GRADE_LAYOUT_ENV += CLOCK_SKEW=30 CLOCK_ARRIVAL="228.4 134.7" PORT_OFFSET="3.5 7.0" PORT_GATE_REACH=20
+# Revision B's skew bound and port register offsets, with C's move of a port
+# branch's gate to a feed within 20 um. The root buffer aims at release
+# 1.0's final means plus the shift from the tree stage to the routed layout
+# that D's tree showed, 19.5 and 10.4 ps at SS and FF, where revision B's
+# targets left the means 5.2 and 4.6 ps early (derivative D run 2). One
+# buffer, since the least delay of a pair overshot the 5.4 and 4.7 ps that
+# the tree lacked (run 3).
+GRADE_LAYOUT_ENV += CLOCK_SKEW=30 CLOCK_ARRIVAL="236.2 137.8" ROOT_BUFFERS=1 PORT_OFFSET="3.5 7.0" PORT_GATE_REACH=20
 
 # hold margin: revision B's
 GRADE_LAYOUT_ENV += HOLD_MARGIN=12
