@@ -243,6 +243,9 @@ if {[info exists ::env(CLOCK_ARRIVAL)]} {
     set best {}
     set best_error 1e9
     set sizes {2 3 4f 6f 8 12f 16f 24}
+    if {[info exists ::env(ROOT_BUFFER_SIZES)]} {
+        set sizes $::env(ROOT_BUFFER_SIZES)
+    }
     set second_sizes [expr {$root_count == 1 ? {none} : $sizes}]
     foreach first $sizes {
         foreach second $second_sizes {

@@ -43,8 +43,11 @@ GRT_START = $(LAYOUT)/4_recover.odb
 # that D's tree showed, 19.5 and 10.4 ps at SS and FF, where revision B's
 # targets left the means 5.2 and 4.6 ps early (derivative D run 2). One
 # buffer, since the least delay of a pair overshot the 5.4 and 4.7 ps that
-# the tree lacked (run 3).
-GRADE_LAYOUT_ENV += CLOCK_SKEW=30 CLOCK_ARRIVAL="236.2 137.8" ROOT_BUFFERS=1 PORT_OFFSET="3.5 7.0" PORT_GATE_REACH=20
+# the tree lacked (run 3). The search chose BUFx4f on placement estimates,
+# which left the routed means 4.5 and 2.2 ps late; of the eight sizes timed
+# on run 4's routed wires, BUFx6f came nearest at every corner (run 4).
+GRADE_LAYOUT_ENV += CLOCK_SKEW=30 CLOCK_ARRIVAL="236.2 137.8" ROOT_BUFFERS=1 ROOT_BUFFER_SIZES=6f
+GRADE_LAYOUT_ENV += PORT_OFFSET="3.5 7.0" PORT_GATE_REACH=20
 
 # hold margin: revision B's
 GRADE_LAYOUT_ENV += HOLD_MARGIN=12
