@@ -86,6 +86,14 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# feed points where the chip's M8 pairs cross the block's M7 straps, every
+# 10.8 um, release 1.0's; written by the finishing stage of the layout flow
+# into build/d/layout/6_final_sources.toml and copied here
+[power]
+corner = "$power_corner"
+sources.VSS = [["M7", 2.714, 5.400], ["M7", 2.714, 16.200], ["M7", 2.714, 27.000], ["M7", 2.714, 37.800], ["M7", 2.714, 48.600], ["M7", 2.714, 59.400], ["M7", 2.714, 70.200], ["M7", 2.714, 81.000], ["M7", 2.714, 91.800], ["M7", 2.714, 102.600], ["M7", 2.714, 113.400], ["M7", 2.714, 124.200], ["M7", 2.714, 135.000], ["M7", 2.714, 145.800], ["M7", 2.714, 156.600], ["M7", 2.714, 167.400], ["M7", 2.714, 178.200], ["M7", 2.714, 189.000], ["M7", 10.814, 5.400], ["M7", 10.814, 16.200], ["M7", 10.814, 27.000], ["M7", 10.814, 37.800], ["M7", 10.814, 48.600], ["M7", 10.814, 59.400], ["M7", 10.814, 70.200], ["M7", 10.814, 81.000], ["M7", 10.814, 91.800], ["M7", 10.814, 102.600], ["M7", 10.814, 113.400], ["M7", 10.814, 124.200], ["M7", 10.814, 135.000], ["M7", 10.814, 145.800], ["M7", 10.814, 156.600], ["M7", 10.814, 167.400], ["M7", 10.814, 178.200], ["M7", 10.814, 189.000], ["M7", 13.514, 5.400], ["M7", 13.514, 16.200], ["M7", 13.514, 27.000], ["M7", 13.514, 37.800], ["M7", 13.514, 48.600], ["M7", 13.514, 59.400], ["M7", 13.514, 70.200], ["M7", 13.514, 81.000], ["M7", 13.514, 91.800], ["M7", 13.514, 102.600], ["M7", 13.514, 113.400], ["M7", 13.514, 124.200], ["M7", 13.514, 135.000], ["M7", 13.514, 145.800], ["M7", 13.514, 156.600], ["M7", 13.514, 167.400], ["M7", 13.514, 178.200], ["M7", 13.514, 189.000], ["M7", 16.214, 5.400], ["M7", 16.214, 16.200], ["M7", 16.214, 27.000], ["M7", 16.214, 37.800], ["M7", 16.214, 48.600], ["M7", 16.214, 59.400], ["M7", 16.214, 70.200], ["M7", 16.214, 81.000], ["M7", 16.214, 91.800], ["M7", 16.214, 102.600], ["M7", 16.214, 113.400], ["M7", 16.214, 124.200], ["M7", 16.214, 135.000], ["M7", 16.214, 145.800], ["M7", 16.214, 156.600], ["M7", 16.214, 167.400], ["M7", 16.214, 178.200], ["M7", 16.214, 189.000], ["M7", 24.314, 5.400], ["M7", 24.314, 16.200], ["M7", 24.314, 27.000], ["M7", 24.314, 37.800], ["M7", 24.314, 48.600], ["M7", 24.314, 59.400], ["M7", 24.314, 70.200], ["M7", 24.314, 81.000], ["M7", 24.314, 91.800], ["M7", 24.314, 102.600], ["M7", 24.314, 113.400], ["M7", 24.314, 124.200], ["M7", 24.314, 135.000], ["M7", 24.314, 145.800], ["M7", 24.314, 156.600], ["M7", 24.314, 167.400], ["M7", 24.314, 178.200], ["M7", 24.314, 189.000], ["M7", 35.114, 5.400], ["M7", 35.114, 16.200], ["M7", 35.114, 27.000], ["M7", 35.114, 37.800], ["M7", 35.114, 48.600], ["M7", 35.114, 59.400], ["M7", 35.114, 70.200], ["M7", 35.114, 81.000], ["M7", 35.114, 91.800], ["M7", 35.114, 102.600], ["M7", 35.114, 113.400], ["M7", 35.114, 124.200], ["M7", 35.114, 135.000], ["M7", 35.114, 145.800], ["M7", 35.114, 156.600], ["M7", 35.114, 167.400], ["M7", 35.114, 178.200], ["M7", 35.114, 189.000], ["M7", 45.914, 5.400], ["M7", 45.914, 16.200], ["M7", 45.914, 27.000], ["M7", 45.914, 37.800], ["M7", 45.914, 48.600], ["M7", 45.914, 59.400], ["M7", 45.914, 70.200], ["M7", 45.914, 81.000], ["M7", 45.914, 91.800], ["M7", 45.914, 102.600], ["M7", 45.914, 113.400], ["M7", 45.914, 124.200], ["M7", 45.914, 135.000], ["M7", 45.914, 145.800], ["M7", 45.914, 156.600], ["M7", 45.914, 167.400], ["M7", 45.914, 178.200], ["M7", 45.914, 189.000], ["M7", 56.714, 5.400], ["M7", 56.714, 16.200], ["M7", 56.714, 27.000], ["M7", 56.714, 37.800], ["M7", 56.714, 48.600], ["M7", 56.714, 59.400], ["M7", 56.714, 70.200], ["M7", 56.714, 81.000], ["M7", 56.714, 91.800], ["M7", 56.714, 102.600], ["M7", 56.714, 113.400], ["M7", 56.714, 124.200], ["M7", 56.714, 135.000], ["M7", 56.714, 145.800], ["M7", 56.714, 156.600], ["M7", 56.714, 167.400], ["M7", 56.714, 178.200], ["M7", 56.714, 189.000], ["M7", 67.514, 5.400], ["M7", 67.514, 16.200], ["M7", 67.514, 27.000], ["M7", 67.514, 37.800], ["M7", 67.514, 48.600], ["M7", 67.514, 59.400], ["M7", 67.514, 70.200], ["M7", 67.514, 81.000], ["M7", 67.514, 91.800], ["M7", 67.514, 102.600], ["M7", 67.514, 113.400], ["M7", 67.514, 124.200], ["M7", 67.514, 135.000], ["M7", 67.514, 145.800], ["M7", 67.514, 156.600], ["M7", 67.514, 167.400], ["M7", 67.514, 178.200], ["M7", 67.514, 189.000], ["M7", 78.314, 5.400], ["M7", 78.314, 16.200], ["M7", 78.314, 27.000], ["M7", 78.314, 37.800], ["M7", 78.314, 48.600], ["M7", 78.314, 59.400], ["M7", 78.314, 70.200], ["M7", 78.314, 81.000], ["M7", 78.314, 91.800], ["M7", 78.314, 102.600], ["M7", 78.314, 113.400], ["M7", 78.314, 124.200], ["M7", 78.314, 135.000], ["M7", 78.314, 145.800], ["M7", 78.314, 156.600], ["M7", 78.314, 167.400], ["M7", 78.314, 178.200], ["M7", 78.314, 189.000], ["M7", 89.114, 5.400], ["M7", 89.114, 16.200], ["M7", 89.114, 27.000], ["M7", 89.114, 37.800], ["M7", 89.114, 48.600], ["M7", 89.114, 59.400], ["M7", 89.114, 70.200], ["M7", 89.114, 81.000], ["M7", 89.114, 91.800], ["M7", 89.114, 102.600], ["M7", 89.114, 113.400], ["M7", 89.114, 124.200], ["M7", 89.114, 135.000], ["M7", 89.114, 145.800], ["M7", 89.114, 156.600], ["M7", 89.114, 167.400], ["M7", 89.114, 178.200], ["M7", 89.114, 189.000]]
+sources.VDD = [["M7", 3.482, 6.168], ["M7", 3.482, 16.968], ["M7", 3.482, 27.768], ["M7", 3.482, 38.568], ["M7", 3.482, 49.368], ["M7", 3.482, 60.168], ["M7", 3.482, 70.968], ["M7", 3.482, 81.768], ["M7", 3.482, 92.568], ["M7", 3.482, 103.368], ["M7", 3.482, 114.168], ["M7", 3.482, 124.968], ["M7", 3.482, 135.768], ["M7", 3.482, 146.568], ["M7", 3.482, 157.368], ["M7", 3.482, 168.168], ["M7", 3.482, 178.968], ["M7", 3.482, 189.768], ["M7", 11.582, 6.168], ["M7", 11.582, 16.968], ["M7", 11.582, 27.768], ["M7", 11.582, 38.568], ["M7", 11.582, 49.368], ["M7", 11.582, 60.168], ["M7", 11.582, 70.968], ["M7", 11.582, 81.768], ["M7", 11.582, 92.568], ["M7", 11.582, 103.368], ["M7", 11.582, 114.168], ["M7", 11.582, 124.968], ["M7", 11.582, 135.768], ["M7", 11.582, 146.568], ["M7", 11.582, 157.368], ["M7", 11.582, 168.168], ["M7", 11.582, 178.968], ["M7", 11.582, 189.768], ["M7", 14.282, 6.168], ["M7", 14.282, 16.968], ["M7", 14.282, 27.768], ["M7", 14.282, 38.568], ["M7", 14.282, 49.368], ["M7", 14.282, 60.168], ["M7", 14.282, 70.968], ["M7", 14.282, 81.768], ["M7", 14.282, 92.568], ["M7", 14.282, 103.368], ["M7", 14.282, 114.168], ["M7", 14.282, 124.968], ["M7", 14.282, 135.768], ["M7", 14.282, 146.568], ["M7", 14.282, 157.368], ["M7", 14.282, 168.168], ["M7", 14.282, 178.968], ["M7", 14.282, 189.768], ["M7", 16.982, 6.168], ["M7", 16.982, 16.968], ["M7", 16.982, 27.768], ["M7", 16.982, 38.568], ["M7", 16.982, 49.368], ["M7", 16.982, 60.168], ["M7", 16.982, 70.968], ["M7", 16.982, 81.768], ["M7", 16.982, 92.568], ["M7", 16.982, 103.368], ["M7", 16.982, 114.168], ["M7", 16.982, 124.968], ["M7", 16.982, 135.768], ["M7", 16.982, 146.568], ["M7", 16.982, 157.368], ["M7", 16.982, 168.168], ["M7", 16.982, 178.968], ["M7", 16.982, 189.768], ["M7", 25.082, 6.168], ["M7", 25.082, 16.968], ["M7", 25.082, 27.768], ["M7", 25.082, 38.568], ["M7", 25.082, 49.368], ["M7", 25.082, 60.168], ["M7", 25.082, 70.968], ["M7", 25.082, 81.768], ["M7", 25.082, 92.568], ["M7", 25.082, 103.368], ["M7", 25.082, 114.168], ["M7", 25.082, 124.968], ["M7", 25.082, 135.768], ["M7", 25.082, 146.568], ["M7", 25.082, 157.368], ["M7", 25.082, 168.168], ["M7", 25.082, 178.968], ["M7", 25.082, 189.768], ["M7", 35.882, 6.168], ["M7", 35.882, 16.968], ["M7", 35.882, 27.768], ["M7", 35.882, 38.568], ["M7", 35.882, 49.368], ["M7", 35.882, 60.168], ["M7", 35.882, 70.968], ["M7", 35.882, 81.768], ["M7", 35.882, 92.568], ["M7", 35.882, 103.368], ["M7", 35.882, 114.168], ["M7", 35.882, 124.968], ["M7", 35.882, 135.768], ["M7", 35.882, 146.568], ["M7", 35.882, 157.368], ["M7", 35.882, 168.168], ["M7", 35.882, 178.968], ["M7", 35.882, 189.768], ["M7", 46.682, 6.168], ["M7", 46.682, 16.968], ["M7", 46.682, 27.768], ["M7", 46.682, 38.568], ["M7", 46.682, 49.368], ["M7", 46.682, 60.168], ["M7", 46.682, 70.968], ["M7", 46.682, 81.768], ["M7", 46.682, 92.568], ["M7", 46.682, 103.368], ["M7", 46.682, 114.168], ["M7", 46.682, 124.968], ["M7", 46.682, 135.768], ["M7", 46.682, 146.568], ["M7", 46.682, 157.368], ["M7", 46.682, 168.168], ["M7", 46.682, 178.968], ["M7", 46.682, 189.768], ["M7", 57.482, 6.168], ["M7", 57.482, 16.968], ["M7", 57.482, 27.768], ["M7", 57.482, 38.568], ["M7", 57.482, 49.368], ["M7", 57.482, 60.168], ["M7", 57.482, 70.968], ["M7", 57.482, 81.768], ["M7", 57.482, 92.568], ["M7", 57.482, 103.368], ["M7", 57.482, 114.168], ["M7", 57.482, 124.968], ["M7", 57.482, 135.768], ["M7", 57.482, 146.568], ["M7", 57.482, 157.368], ["M7", 57.482, 168.168], ["M7", 57.482, 178.968], ["M7", 57.482, 189.768], ["M7", 68.282, 6.168], ["M7", 68.282, 16.968], ["M7", 68.282, 27.768], ["M7", 68.282, 38.568], ["M7", 68.282, 49.368], ["M7", 68.282, 60.168], ["M7", 68.282, 70.968], ["M7", 68.282, 81.768], ["M7", 68.282, 92.568], ["M7", 68.282, 103.368], ["M7", 68.282, 114.168], ["M7", 68.282, 124.968], ["M7", 68.282, 135.768], ["M7", 68.282, 146.568], ["M7", 68.282, 157.368], ["M7", 68.282, 168.168], ["M7", 68.282, 178.968], ["M7", 68.282, 189.768], ["M7", 79.082, 6.168], ["M7", 79.082, 16.968], ["M7", 79.082, 27.768], ["M7", 79.082, 38.568], ["M7", 79.082, 49.368], ["M7", 79.082, 60.168], ["M7", 79.082, 70.968], ["M7", 79.082, 81.768], ["M7", 79.082, 92.568], ["M7", 79.082, 103.368], ["M7", 79.082, 114.168], ["M7", 79.082, 124.968], ["M7", 79.082, 135.768], ["M7", 79.082, 146.568], ["M7", 79.082, 157.368], ["M7", 79.082, 168.168], ["M7", 79.082, 178.968], ["M7", 79.082, 189.768], ["M7", 89.882, 6.168], ["M7", 89.882, 16.968], ["M7", 89.882, 27.768], ["M7", 89.882, 38.568], ["M7", 89.882, 49.368], ["M7", 89.882, 60.168], ["M7", 89.882, 70.968], ["M7", 89.882, 81.768], ["M7", 89.882, 92.568], ["M7", 89.882, 103.368], ["M7", 89.882, 114.168], ["M7", 89.882, 124.968], ["M7", 89.882, 135.768], ["M7", 89.882, 146.568], ["M7", 89.882, 157.368], ["M7", 89.882, 168.168], ["M7", 89.882, 178.968], ["M7", 89.882, 189.768]]
+
 # faults of the own checks, planted in D's build
 # As for revision B, each build writes a damaged copy under build/d/faults
 # and moves it over the file that the check reads.
