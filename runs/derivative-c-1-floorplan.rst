@@ -138,6 +138,32 @@ largest distance from a register to a spare cell is 12.4 um, against
 fault ``spare_strip_dropped``) and 30.5 um on revision B's
 and B1's released layouts.
 
+Worst setup paths at SS
+-----------------------
+
+``make survey REVISION=c SURVEY_SLACK_PS=120`` on the released layout and
+the sign-off's SS parasitics listed 323 endpoints below +120 ps, the worst
+at +65.2 ps, all inside the correction and triplet engine units:
+
+=====================================  =========  ============
+unit                                   endpoints  worst slack
+=====================================  =========  ============
+``u_backend.g_band[0].u_correction``   84         +66.3 ps
+``u_backend.g_band[1].u_correction``   82         +67.3 ps
+``u_backend.g_band[2].u_correction``   77         +68.4 ps
+``u_backend.g_band[3].u_correction``   74         +65.2 ps
+``u_backend.g_band[1].u_engine``       4          +106.0 ps
+``u_backend.g_band[3].u_engine``       2          +107.6 ps
+=====================================  =========  ============
+
+By kind, the correction's coefficient bank into the multiplier's partial
+products (21 cells at most) and the products into the correction's value
+registers (20 cells) take 301 of the 323, the correction's group
+registers into the partial products 16 more, and the engine's window
+decision into its value registers (15 cells) the other six. No path from or to a
+port or an SRAM is within 120 ps of failing, so the compact outline costs
+no setup margin at the block's edge.
+
 Settings tried and not kept
 ---------------------------
 
