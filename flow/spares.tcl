@@ -1,6 +1,18 @@
 set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
-read_db $results/3_place.odb
+
+# SPARE_START and SPARE_RESULT let a layout add modules to a later stage's
+# database, SPARE_MOVED_ONLY those whose anchors SPARE_KEEPOUT_MOVE moves.
+set start $results/3_place.odb
+if {[info exists ::env(SPARE_START)]} {
+    set start $::env(SPARE_START)
+}
+set result 3_spares
+if {[info exists ::env(SPARE_RESULT)]} {
+    set result $::env(SPARE_RESULT)
+}
+set moved_only [info exists ::env(SPARE_MOVED_ONLY)]
+read_db $start
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -36,6 +48,46 @@ foreach inst [$block getInsts] {
         lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
+}
+# SPARE_KEEPOUT_MOVE moves an anchor that falls in the coefficient SRAM's
+# keep-out to the nearest point beyond it, where the grid would otherwise
+# leave the registers beside that SRAM over 14 um from a spare. The deskew
+# column's keep-out is covered by the strip modules instead.
+set movable {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(DESKEW_MACRO)} {
+        set box [$inst getBBox]
+        set halo [expr {4 * $unit}]
+        lappend movable [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+proc moved_out {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set row [expr {round(0.27 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach box $::movable {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            continue
+        }
+        set best {}
+        set best_distance 1e12
+        foreach {nx ny} [list [expr {$x0 - 1}] $y [expr {$x1 + 1}] $y $x [expr {$y0 - 1}] $x [expr {$y1 + 1}]] {
+            if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax] - $row} {
+                continue
+            }
+            if {[kept_out $nx $ny]} {
+                continue
+            }
+            set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+            if {$distance < $best_distance} {
+                set best [list $nx $ny]
+                set best_distance $distance
+            }
+        }
+        return $best
+    }
+    return {}
 }
 proc kept_out {x y} {
     foreach box $::keepouts {
@@ -82,7 +134,19 @@ proc grid_anchors {name x0 y0 x1 y1 columns rows} {
         for {set row 0} {$row < $rows} {incr row} {
             set x [expr {int($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}]
             set y [expr {int($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
+            set moved 0
             if {[kept_out $x $y]} {
+                if {![info exists ::env(SPARE_KEEPOUT_MOVE)]} {
+                    continue
+                }
+                set moved_to [moved_out $x $y]
+                if {$moved_to eq ""} {
+                    continue
+                }
+                lassign $moved_to x y
+                set moved 1
+            }
+            if {$::moved_only && !$moved} {
                 continue
             }
             lappend ::anchors ${name}_${column}_${row} $x $y
@@ -103,7 +167,7 @@ grid_anchors spare_control {*}[register_span {u_marker.* u_reset.* u_sideband.*}
 # the column far from any module. SPARE_STRIP gives a step in um for modules
 # along the west core edge, from one step south of the column to one step
 # north of it within the core; by default there are none.
-if {[info exists ::env(SPARE_STRIP)]} {
+if {[info exists ::env(SPARE_STRIP)] && !$moved_only} {
     set step [expr {round($::env(SPARE_STRIP) * $unit)}]
     set south 1e12
     set north -1e12
@@ -184,6 +248,6 @@ foreach inst [$block getInsts] {
 }
 puts [format "spares: %d cells in all, %.2f%% of them spares" $cells [expr {100.0 * $count / $cells}]]
 
-write_db $results/3_spares.odb
-write_def $results/3_spares.def
-write_verilog $results/3_spares.v
+write_db $results/$result.odb
+write_def $results/$result.def
+write_verilog $results/$result.v
