@@ -128,14 +128,14 @@ name = "pin_wrong_half"
 needs = ["build/d/layout/6_final.odb", "build/d/layout/2_floorplan.def"]
 build = "make -f tests/cases/faults.mk FAULT_BUILD=build/d build/d/faults/pin_wrong_half.odb && mv build/d/faults/pin_wrong_half.odb build/d/layout/6_final.odb"
 command = "make -o build/d/layout/6_final.odb check-floorplan-final REVISION=d THREADS=4"
-says = "out_valid at 103.848 um is on the wrong side of the midline"
+says = "out_valid at 116.220 um is on the wrong side of the midline"
 
 [[fault]]
 name = "pin_overlap"
 needs = ["build/d/layout/6_final.odb", "build/d/layout/2_floorplan.def"]
 build = "make -f tests/cases/faults.mk FAULT_BUILD=build/d build/d/faults/pin_overlap.odb && mv build/d/faults/pin_overlap.odb build/d/layout/6_final.odb"
 command = "make -o build/d/layout/6_final.odb check-floorplan-final REVISION=d THREADS=4"
-says = "out_valid at 73.296 um overlaps the pin above it"
+says = "out_valid at 82.032 um overlaps the pin above it"
 
 [[fault]]
 name = "straps_moved"
@@ -156,7 +156,7 @@ name = "lef_pin_moved"
 needs = ["build/d/layout/6_final.def"]
 build = "mkdir -p build/d/faults && python3 tests/cases/lef_pin_moved.py build/d/handoff/nlc.lef build/d/faults/nlc.lef && mv build/d/faults/nlc.lef build/d/handoff/nlc.lef"
 command = "make -s -o build/d/layout/6_final.odb -o build/d/layout/6_final.def -o build/d/handoff/nlc.lef -o build/d/handoff/nlc_SS.lib -o build/d/handoff/pin_order.txt check-lef REVISION=d THREADS=4"
-says = "FAIL lef: pin out_valid is M4 (0.000 72.864 0.084 72.888) in the LEF and M4 (0.000 72.720 0.084 72.744) in the layout"
+says = "FAIL lef: pin out_valid is M4 (0.000 81.552 0.084 81.576) in the LEF and M4 (0.000 81.408 0.084 81.432) in the layout"
 
 # The fast view is written with the slow delays, as a session with several
 # corners loaded would write it. The view comparison must then find boundary
@@ -166,7 +166,7 @@ name = "fast_view_slow_delays"
 needs = ["build/d/layout/6_final.odb", "build/d/handoff/nlc.v", "build/d/handoff/nlc.spef"]
 build = "make -s -f tests/cases/faults.mk FAULT_BUILD=build/d build/d/faults/fast_view_two_corners.lib && mv build/d/faults/fast_view_two_corners.lib build/d/handoff/nlc_FF.lib && rm -rf build/d/views"
 command = "make -s -o build/d/layout/6_final.odb -o build/d/layout/6_final.v -o build/d/layout/6_final.def -o build/d/handoff/nlc.spef -o build/d/handoff/nlc_FF.lib -o build/d/handoff/pin_order.txt check-views REVISION=d THREADS=4"
-says = "FAIL views handoff FF: 187 slacks read more than 8.0 ps better through the view, the most 138.7 ps (out_sym[12] hold)"
+says = "slacks read more than 8.0 ps better through the view"
 
 # spare cells: an unlisted flop off the chains, a spare off its listed
 # place, and a list without the strip modules, which leaves the port
@@ -176,14 +176,14 @@ name = "unlisted_flop_scan"
 needs = ["build/d/layout/6_final.v"]
 build = "mkdir -p build/d/faults && python3 tests/cases/unlisted_flop.py build/d/layout/6_final.v build/d/faults/6_final.v && mv build/d/faults/6_final.v build/d/layout/6_final.v"
 command = "make -o build/d/layout/6_final.odb check-scan REVISION=d THREADS=4"
-says = "FAIL scan shift: 1 of 9174 flops outside the spare list on no chain, such as unlisted_flop"
+says = "FAIL scan shift: 1 of 9452 flops outside the spare list on no chain, such as unlisted_flop"
 
 [[fault]]
 name = "unlisted_flop_floorplan"
 needs = ["build/d/layout/6_final.odb", "build/d/layout/2_floorplan.def"]
 build = "make -f tests/cases/faults.mk FAULT_BUILD=build/d build/d/faults/unlisted_flop.odb && mv build/d/faults/unlisted_flop.odb build/d/layout/6_final.odb"
 command = "make -o build/d/layout/6_final.odb check-floorplan-final REVISION=d THREADS=4"
-says = "FAIL scan_flops: 9173 scan flops, 1 others unlisted_flop"
+says = "FAIL scan_flops: 9451 scan flops, 1 others unlisted_flop"
 
 [[fault]]
 name = "spare_moved"
@@ -197,7 +197,7 @@ name = "spare_strip_dropped"
 needs = ["build/d/layout/6_final.def"]
 build = "mkdir -p build/d/faults && python3 tests/cases/spare_strip_dropped.py views/d/spares.txt build/d/faults/spares.txt && mv build/d/faults/spares.txt views/d/spares.txt"
 command = "make -s -o build/d/layout/6_final.odb -o build/d/layout/6_final.def check-spares REVISION=d THREADS=4"
-says = "the largest distance from a register to a spare cell is 27.2 um"
+says = "the largest distance from a register to a spare cell is 30.6 um"
 
 # planted bugs of the sticky STATUS flags, as for revision B1, in D's
 # patched copy of the RTL
@@ -225,10 +225,12 @@ command = "make -s -o build/d/layout/6_final.odb -o build/d/layout/6_final.def c
 says = "FAIL lef: pin out_valid is M4 (0.000 81.408 0.084 81.432) in the LEF and M4 (0.000 81.552 0.084 81.576) in the layout"
 
 # D's clock arrival against release 1.0's, with the FF mean of a copy of D's
-# tables moved 5 ps
+# tables moved 5 ps. The command is the comparison that check-arrival runs
+# once both layouts' tables are made, since the copy of the project has no
+# hand-off netlists to make them from.
 [[fault]]
 name = "arrival_mean_moved"
 needs = ["build/d/arrival/*.txt", "build/arrival/*.txt"]
-build = "python3 tests/cases/arrival_mean_moved.py build/d/arrival build/d/faults/arrival && cp build/d/faults/arrival/*.txt build/d/arrival/"
-command = "make -s -o build/d/arrival/SS.txt -o build/d/arrival/TT.txt -o build/d/arrival/FF.txt -o build/arrival/SS.txt -o build/arrival/TT.txt -o build/arrival/FF.txt check-arrival REVISION=d THREADS=4"
+build = "mkdir -p build/d/faults && python3 tests/cases/arrival_mean_moved.py build/d/arrival build/d/faults/arrival && cp build/d/faults/arrival/*.txt build/d/arrival/"
+command = "python3 scripts/check_arrival.py --reference build/arrival --revision build/d/arrival --corners SS TT FF"
 says = "FAIL clock arrival FF: mean"

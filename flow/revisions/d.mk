@@ -32,9 +32,15 @@ GRADE_LAYOUT_ENV = DIE_WIDTH=98.82 DESKEW_MACRO=$(DESKEW_MACRO) BAND_PITCH=36.72
 GRADE_LAYOUT_ENV += PIN_EDGE_BLOCKAGE=0.1
 
 # spares and power recovery, as for derivative C
-GRADE_LAYOUT_ENV += SPARE_STRIP=17 CTS_START=$(LAYOUT)/3_spares.odb GRT_START=$(LAYOUT)/4_recover.odb
+# The grid's two anchors in the coefficient SRAM's keep-out, which C drops,
+# are placed beyond it after power recovery, as a stage of D's own: dropped,
+# they left a register beside that SRAM 15.3 um from a spare (derivative D
+# run 5), and placed before the tree they moved its mean 12.5 ps later at SS
+# (run 6).
+GRADE_LAYOUT_ENV += SPARE_STRIP=17
+GRADE_LAYOUT_ENV += CTS_START=$(LAYOUT)/3_spares.odb GRT_START=$(LAYOUT)/4_spares.odb
 PLACED = $(LAYOUT)/3_spares
-GRT_START = $(LAYOUT)/4_recover.odb
+GRT_START = $(LAYOUT)/4_spares.odb
 
 # clock tree
 # Revision B's skew bound and port register offsets, with C's move of a port

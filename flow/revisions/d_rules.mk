@@ -1,5 +1,17 @@
 include flow/revisions/spare_rules.mk
 
+# spare modules beside the coefficient SRAM, after power recovery
+LATE_SPARES_INPUTS := $(LAYOUT)/4_recover.odb flow/spares.tcl
+
+$(LAYOUT)/late_spares.sha: $(LATE_SPARES_INPUTS) FORCE
+	$(call stamp,$(call digest,$(LATE_SPARES_INPUTS),$(LAYOUT_SETTINGS)))
+
+$(LAYOUT)/4_spares.odb: $(LAYOUT)/late_spares.sha
+	SPARE_START=$(LAYOUT)/4_recover.odb SPARE_RESULT=4_spares SPARE_KEEPOUT_MOVE=1 SPARE_MOVED_ONLY=1 \
+		$(LAYOUT_ENV) $(LAYOUT_RUN) flow/spares.tcl > $(LAYOUT)/4_spares.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/4_spares.log; exit 1; }
+	@grep '^spares:' $(LAYOUT)/4_spares.log
+
 # the clock arrival check measures release 1.0's hand-off, which is built
 # ahead of D's sign-off, also in a fresh clone
 .PHONY: release-layout
