@@ -249,9 +249,9 @@ check-grade-placed: $(LAYOUT)/3_place_pins.txt
 # Release 1.0 first, then each grade and each revision through placement.
 GRADES := 1g2
 REVISIONS := b b1
-# Derivative C shares no build folder with the others, so its part runs
-# beside theirs, with its output shown once it ends.
-SIDE_REVISIONS := c
+# Derivatives C and D share no build folder with the others, so their parts
+# run beside the others', with their output shown once they end.
+SIDE_REVISIONS := c d
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 CI_STEPS ?= equiv early-synth $(if $(GRADE),check-grade-placed,queue-proof) check-floorplan early-place
