@@ -27,6 +27,51 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
 swap_scan_flops scan_en
 global_connect
 
+# symbol input registers beside their pins
+# INPUT_REGISTER_BANDS lists bands whose 32 symbol input registers are held
+# in the strip west of the deskew column, level with their pins. Left free,
+# the placer draws them toward their band's memory, and the input nets of a
+# memory far south of its pins run long enough that the timing views read
+# their hold some 8 ps better than flat timing. The region is made after the
+# scan swap, which replaces the register instances.
+if {[info exists ::env(INPUT_REGISTER_BANDS)]} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set column_left 1e12
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(DESKEW_MACRO)} {
+            set column_left [expr {min($column_left, [[$inst getBBox] xMin])}]
+        }
+    }
+    foreach band $::env(INPUT_REGISTER_BANDS) {
+        set registers {}
+        set low 1e12
+        set high -1e12
+        for {set bit [expr {32 * $band}]} {$bit < 32 * ($band + 1)} {incr bit} {
+            set register [$block findInst "u_port_in.symbol\\\[$bit\\\]\$_DFF_P_"]
+            set pin [$block findBTerm "in_sym\[$bit\]"]
+            if {$register eq "NULL" || $pin eq "NULL"} {
+                error "place: no input register or pin for in_sym\[$bit\]"
+            }
+            lappend registers $register
+            set box [$pin getBBox]
+            set low [expr {min($low, [$box yMin])}]
+            set high [expr {max($high, [$box yMax])}]
+        }
+        set margin [expr {round(2.0 * $unit)}]
+        set region [odb::dbRegion_create $block input_registers_$band]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [[$block getCoreArea] xMin] [expr {$low - $margin}] \
+            [expr {$column_left - round(2.0 * $unit)}] [expr {$high + $margin}]
+        set group [odb::dbGroup_create $region input_registers_$band]
+        foreach register $registers {
+            $group addInst $register
+        }
+        puts [format "place: band %d input registers held from %.1f to %.1f um" $band \
+            [expr {double($low - $margin) / $unit}] [expr {double($high + $margin) / $unit}]]
+    }
+}
+
 # global placement
 # A compact outline takes a density of its own; the placer raises a density
 # below what the free rows need with a warning only, which a layout that
