@@ -32,8 +32,9 @@ global_connect
 # in the strip west of the deskew column, level with their pins. Left free,
 # the placer draws them toward their band's memory, and the input nets of a
 # memory far south of its pins run long enough that the timing views read
-# their hold some 8 ps better than flat timing. The region is made after the
-# scan swap, which replaces the register instances.
+# their hold some 8 ps better than flat timing. INPUT_REGISTER_REACH lets the
+# region reach that many um south of the lowest pin. The region is made after
+# the scan swap, which replaces the register instances.
 if {[info exists ::env(INPUT_REGISTER_BANDS)]} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
@@ -59,16 +60,22 @@ if {[info exists ::env(INPUT_REGISTER_BANDS)]} {
             set high [expr {max($high, [$box yMax])}]
         }
         set margin [expr {round(2.0 * $unit)}]
+        set reach $margin
+        if {[info exists ::env(INPUT_REGISTER_REACH)]} {
+            set reach [expr {round($::env(INPUT_REGISTER_REACH) * $unit)}]
+        }
+        set low [expr {max([[$block getCoreArea] yMin], $low - $reach)}]
+        set high [expr {$high + $margin}]
         set region [odb::dbRegion_create $block input_registers_$band]
         $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [[$block getCoreArea] xMin] [expr {$low - $margin}] \
-            [expr {$column_left - round(2.0 * $unit)}] [expr {$high + $margin}]
+        odb::dbBox_create $region [[$block getCoreArea] xMin] $low \
+            [expr {$column_left - round(2.0 * $unit)}] $high
         set group [odb::dbGroup_create $region input_registers_$band]
         foreach register $registers {
             $group addInst $register
         }
         puts [format "place: band %d input registers held from %.1f to %.1f um" $band \
-            [expr {double($low - $margin) / $unit}] [expr {double($high + $margin) / $unit}]]
+            [expr {double($low) / $unit}] [expr {double($high) / $unit}]]
     }
 }
 
