@@ -31,12 +31,14 @@ GRADE_LAYOUT_ENV = DIE_WIDTH=98.82 DESKEW_MACRO=$(DESKEW_MACRO) BAND_PITCH=36.72
 # left 1,257 spacing violations at the pins (derivative D run 1).
 GRADE_LAYOUT_ENV += PIN_EDGE_BLOCKAGE=0.1
 
-# Bands 2 and 3's symbol input registers are held level with their pins.
-# The placer drew band 3's 45 to 75 um south toward its memory, and the
-# timing views then read in_sym[105]'s hold 8.1 ps better than the
-# sign-off's flat timing, over the 8 ps bound (derivative D run 7). Held
-# alone, band 3's pushed band 2's 30 to 55 um south of their pins.
-GRADE_LAYOUT_ENV += INPUT_REGISTER_BANDS="2 3"
+# Band 3's symbol input registers are held within 40 um south of their
+# pins, about as far from them as in release 1.0. The placer drew them 45 to
+# 75 um south toward band 3's memory, and the timing views then read
+# in_sym[105]'s hold 8.1 ps better than the sign-off's flat timing, over the
+# 8 ps bound (derivative D run 7). Held level with their pins, with band 2's,
+# the port registers crowded the strip in front of the column, and their
+# clock came 7.8 ps late at SS (run 8).
+GRADE_LAYOUT_ENV += INPUT_REGISTER_BANDS=3 INPUT_REGISTER_REACH=40
 
 # spares and power recovery, as for derivative C
 # The grid's two anchors in the coefficient SRAM's keep-out, which C drops,
