@@ -267,7 +267,9 @@ if {[info exists ::env(CLOCK_ARRIVAL)]} {
     } else {
         set second none
     }
-    if {$unpadded_error <= $best_error} {
+    # a size given in ROOT_BUFFER_SIZES was chosen on routed wires, so it is
+    # kept whatever the placement estimate says
+    if {$unpadded_error <= $best_error && ![info exists ::env(ROOT_BUFFER_SIZES)]} {
         foreach iterm [[lindex $pad_nets end] getITerms] {
             if {[$iterm isInputSignal]} {
                 $iterm disconnect
