@@ -60,7 +60,8 @@ GRT_START = $(LAYOUT)/4_spares.odb
 # buffer, since the least delay of a pair overshot the 5.4 and 4.7 ps that
 # the tree lacked (run 3). The search chose BUFx4f on placement estimates,
 # which left the routed means 4.5 and 2.2 ps late; of the eight sizes timed
-# on run 4's routed wires, BUFx6f came nearest at every corner (run 4).
+# on run 4's routed wires, BUFx6f came nearest at every corner (run 4), and
+# it is kept where the estimate would drop it (run 9).
 GRADE_LAYOUT_ENV += CLOCK_SKEW=30 CLOCK_ARRIVAL="236.2 137.8" ROOT_BUFFERS=1 ROOT_BUFFER_SIZES=6f
 GRADE_LAYOUT_ENV += PORT_OFFSET="3.5 7.0" PORT_GATE_REACH=20
 
