@@ -3,7 +3,11 @@ set results $::env(RESULTS_DIR)
 set platform $::env(PLATFORM_DIR)
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/results.tcl
-read_db $results/5_2_route.odb
+set start $results/5_2_route.odb
+if {[info exists ::env(FINAL_START)]} {
+    set start $::env(FINAL_START)
+}
+read_db $start
 set_layout_rules
 set ::clock_tree_built 1
 read_constraints

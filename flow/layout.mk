@@ -96,7 +96,10 @@ $(LAYOUT)/5_2_route.def $(LAYOUT)/5_2_route.v: $(LAYOUT)/5_2_route.odb ;
 route: $(LAYOUT)/5_2_route.odb
 
 # fill, final database and timing on extracted wires
-FINAL_INPUTS := $(LAYOUT)/5_2_route.odb flow/finish.tcl flow/results.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
+# the routed database that the finishing stage starts from; a layout may add
+# an ECO stage of its own after the route
+FINAL_START ?= $(LAYOUT)/5_2_route.odb
+FINAL_INPUTS := $(FINAL_START) flow/finish.tcl flow/results.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_PROCS)
 
 $(LAYOUT)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(call digest,$(FINAL_INPUTS),$(LAYOUT_SETTINGS)))
