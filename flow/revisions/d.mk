@@ -65,6 +65,15 @@ GRT_START = $(LAYOUT)/4_spares.odb
 GRADE_LAYOUT_ENV += CLOCK_SKEW=30 CLOCK_ARRIVAL="236.2 137.8" ROOT_BUFFERS=1 ROOT_BUFFER_SIZES=6f
 GRADE_LAYOUT_ENV += PORT_OFFSET="3.5 7.0" PORT_GATE_REACH=20
 
+# clock leaf ECO on the routed database
+# The leaf of u_port_out.out_sym[40] clocked it 5.8 ps before the mean at
+# SS, over release 1.0's 5.3 ps, while its other registers lay within the
+# bound (derivative D run 10). Its LVT twin, timed on the routed wires,
+# brings the widest port register to 4.6, 4.7 and 5.8 ps at SS, TT and FF.
+FINAL_START = $(LAYOUT)/5_3_eco.odb
+GRADE_LAYOUT_ENV += FINAL_START=$(LAYOUT)/5_3_eco.odb
+GRADE_LAYOUT_ENV += ECO_SLOWER_LEAVES='u_port_out.out_sym[40]$$_SDFF_PP0_'
+
 # hold margin: revision B's
 GRADE_LAYOUT_ENV += HOLD_MARGIN=12
 

@@ -12,6 +12,17 @@ $(LAYOUT)/4_spares.odb: $(LAYOUT)/late_spares.sha
 		|| { tail -20 $(LAYOUT)/4_spares.log; exit 1; }
 	@grep '^spares:' $(LAYOUT)/4_spares.log
 
+# threshold swaps of clock leaves on the routed database
+ECO_INPUTS := $(LAYOUT)/5_2_route.odb flow/eco_leaves.tcl
+
+$(LAYOUT)/eco.sha: $(ECO_INPUTS) FORCE
+	$(call stamp,$(call digest,$(ECO_INPUTS),$(LAYOUT_SETTINGS)))
+
+$(LAYOUT)/5_3_eco.odb: $(LAYOUT)/eco.sha
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/eco_leaves.tcl > $(LAYOUT)/5_3_eco.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/5_3_eco.log; exit 1; }
+	@grep '^eco:' $(LAYOUT)/5_3_eco.log
+
 # the clock arrival check measures release 1.0's hand-off, which is built
 # ahead of D's sign-off, also in a fresh clone
 .PHONY: release-layout
