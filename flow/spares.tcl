@@ -167,7 +167,7 @@ grid_anchors spare_control {*}[register_span {u_marker.* u_reset.* u_sideband.*}
 # the column far from any module. SPARE_STRIP gives a step in um for modules
 # along the west core edge, from one step south of the column to one step
 # north of it within the core; by default there are none.
-if {[info exists ::env(SPARE_STRIP)] && !$moved_only} {
+if {[info exists ::env(SPARE_STRIP)]} {
     set step [expr {round($::env(SPARE_STRIP) * $unit)}]
     set south 1e12
     set north -1e12
@@ -197,7 +197,22 @@ if {[info exists ::env(SPARE_STRIP)] && !$moved_only} {
 # a kept register.
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set count 0
+set restored 0
 foreach {name x y} $anchors {
+    # a module that an earlier spare stage made is put back on its anchor,
+    # where a placement region may have pushed it aside
+    set tie [$block findInst ${name}_tie]
+    if {$tie ne "NULL"} {
+        $tie setLocation $x $y
+        set offset 0
+        foreach {kind cell} $module_cells {
+            set inst [$block findInst ${name}_$kind]
+            set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+            $inst setLocation [expr {$x + $offset}] $y
+        }
+        incr restored
+        continue
+    }
     set tie [odb::dbInst_create $block $tie_master ${name}_tie]
     set net [odb::dbNet_create $block ${name}_tie_low]
     [$tie findITerm L] connect $net
@@ -230,7 +245,24 @@ foreach {name x y} $anchors {
     $net setDoNotTouch true
     incr count
 }
-puts "spares: [expr {[llength $anchors] / 3}] modules, $count cells"
+puts "spares: [expr {[llength $anchors] / 3 - $restored}] modules, $count cells"
+if {$restored} {
+    puts "spares: $restored modules put back on their anchors"
+}
+
+# input register regions
+# They serve global placement. A later stage drops them, since the legalizer
+# would keep spare modules out of them.
+if {$moved_only} {
+    foreach region [$block getRegions] {
+        if {[string match input_registers_* [$region getName]]} {
+            foreach group [$region getGroups] {
+                odb::dbGroup_destroy $group
+            }
+            odb::dbRegion_destroy $region
+        }
+    }
+}
 
 # legal placement
 global_connect
