@@ -197,7 +197,7 @@ name = "spare_strip_dropped"
 needs = ["build/d/layout/6_final.def"]
 build = "mkdir -p build/d/faults && python3 tests/cases/spare_strip_dropped.py views/d/spares.txt build/d/faults/spares.txt && mv build/d/faults/spares.txt views/d/spares.txt"
 command = "make -s -o build/d/layout/6_final.odb -o build/d/layout/6_final.def check-spares REVISION=d THREADS=4"
-says = "the largest distance from a register to a spare cell is 30.6 um"
+says = "the largest distance from a register to a spare cell is 30.5 um"
 
 # planted bugs of the sticky STATUS flags, as for revision B1, in D's
 # patched copy of the RTL
