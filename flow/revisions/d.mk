@@ -74,6 +74,12 @@ FINAL_START = $(LAYOUT)/5_3_eco.odb
 GRADE_LAYOUT_ENV += FINAL_START=$(LAYOUT)/5_3_eco.odb
 GRADE_LAYOUT_ENV += ECO_SLOWER_LEAVES='u_port_out.out_sym[40]$$_SDFF_PP0_'
 
+# The scan enable's buffer rebuffer1 (BUFx2) drives 21 buffers of its tree
+# across the column, and the sign-off read 331.5 ps of slew at SS at the far
+# ones against 320 (run 12). Its SLVT twin, timed on the sign-off's
+# parasitics, gives 291 ps.
+GRADE_LAYOUT_ENV += ECO_FASTER_DRIVERS=rebuffer1
+
 # hold margin: revision B's
 GRADE_LAYOUT_ENV += HOLD_MARGIN=12
 

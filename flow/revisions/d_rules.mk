@@ -13,13 +13,13 @@ $(LAYOUT)/4_spares.odb: $(LAYOUT)/late_spares.sha
 	@grep '^spares:' $(LAYOUT)/4_spares.log
 
 # threshold swaps of clock leaves on the routed database
-ECO_INPUTS := $(LAYOUT)/5_2_route.odb flow/eco_leaves.tcl
+ECO_INPUTS := $(LAYOUT)/5_2_route.odb flow/eco_thresholds.tcl
 
 $(LAYOUT)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(call digest,$(ECO_INPUTS),$(LAYOUT_SETTINGS)))
 
 $(LAYOUT)/5_3_eco.odb: $(LAYOUT)/eco.sha
-	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/eco_leaves.tcl > $(LAYOUT)/5_3_eco.log 2>&1 \
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/eco_thresholds.tcl > $(LAYOUT)/5_3_eco.log 2>&1 \
 		|| { tail -20 $(LAYOUT)/5_3_eco.log; exit 1; }
 	@grep '^eco:' $(LAYOUT)/5_3_eco.log
 

@@ -41,4 +41,31 @@ foreach name $::env(ECO_SLOWER_LEAVES) {
     puts "eco: [$leaf getName] [$master getName] to $slower, the leaf of $name and [expr {[llength [$net getITerms]] - 1}] registers"
 }
 
+# faster drivers
+# Each cell of ECO_FASTER_DRIVERS goes from the LVT to the SLVT cell of the
+# same size, for a net whose slew the sign-off finds over its limit. The
+# scan enable's buffers are such cells: the functional and shift
+# constraints both hold scan_en constant, so the flow's repairs after
+# placement do not see their slew, while the sign-off's electrical check
+# does.
+if {[info exists ::env(ECO_FASTER_DRIVERS)]} {
+    foreach name $::env(ECO_FASTER_DRIVERS) {
+        if {![dict exists $by_name $name]} {
+            error "eco: no cell $name"
+        }
+        set driver [dict get $by_name $name]
+        set master [$driver getMaster]
+        if {![regsub {_L$} [$master getName] _SL faster]} {
+            error "eco: $name is [$master getName], not an LVT cell"
+        }
+        set faster_master [$db findMaster $faster]
+        if {$faster_master eq "NULL" || [$faster_master getWidth] != [$master getWidth]
+                || [$faster_master getHeight] != [$master getHeight]} {
+            error "eco: $faster does not share the footprint of [$master getName]"
+        }
+        $driver swapMaster $faster_master
+        puts "eco: $name [$master getName] to $faster"
+    }
+}
+
 write_db $results/5_3_eco.odb
