@@ -69,3 +69,17 @@ nlc_c,setup_slack_ns,0.065568
 nlc_c,synth_cells,42750
 nlc_c,timed_endpoints,38512
 nlc_c,wire_length_um,249995
+nlc_d,bench_latency_cycles,22
+nlc_d,bench_symbols_per_cycle,4
+nlc_d,cell_area_um2,8162.54
+nlc_d,core_area_um2,18895.1
+nlc_d,die_area_um2,19530.8
+nlc_d,excepted_endpoints,0
+nlc_d,exceptions,2
+nlc_d,hold_slack_ns,0.012337
+nlc_d,period_ns,1
+nlc_d,power_mw,76.5989
+nlc_d,setup_slack_ns,0.0585
+nlc_d,synth_cells,44611
+nlc_d,timed_endpoints,39688
+nlc_d,wire_length_um,275704
