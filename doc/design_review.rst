@@ -349,3 +349,39 @@ failing cases (C1 to C4).
      - low
      - C places ten more modules along the west core edge, from one step south of the column to one step north of it, 16.1 um apart (``SPARE_STRIP``). The largest distance on C's final layout is 12.4 um.
      - ``make check-spares REVISION=c``, which measures the largest distance from any register to a spare cell on the final layout and fails above 14 um; planted fault ``spare_strip_dropped`` of ``signoff/nlc_c.toml``
+
+Derivative D review
+-------------------
+
+The plan for derivative D, the 1.0 GHz block with skews of 0 to 128 symbols
+in release 1.0's footprint, was read against the requirements and the
+released project for failing cases (D1 to D4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - D1
+     - The plan held D's mean clock arrival to release 1.0's and its port skew to 8.55 ps, but the project's arrival check also bounds every port register's offset by release 1.0's widest (5.3 ps at SS on the hand-off parasitics). Revisions B and B1 read 8.1 ps there with revision B's settings, so D would miss from its first tree, or the bound would be dropped unsaid, while a top balanced to release 1.0 needs it.
+     - high
+     - The offset bound is a target of D at SS, TT and FF, and D's tree is judged on it from the tree stage on. The tree takes revision B's settings with C's port measures, and its root buffer is chosen on routed wires to bring the means to release 1.0's. A leaf whose nearest register stays beyond the bound after routing takes its LVT twin on the routed database.
+     - ``make check-arrival REVISION=d`` on the final layout, in ``make checks``: means +2.2, +2.5 and +2.2 ps from release 1.0's at SS, TT and FF, widest port registers 4.7, 5.4 and 6.4 ps against 5.3, 6.4 and 8.2 ps; planted fault ``arrival_mean_moved`` of ``signoff/nlc_d.toml``; the tree stage's port figures of every run in ``runs/derivative-d-2-clock-arrival.rst``
+   * - D2
+     - The bench looks for each output among the newest 120 input slots. At a skew of 98 or more an output is 22 + skew >= 120 slots old, so that band gives no latency sample, the count check fails and the latency above a skew of 97 is never read. The model checks bits 5:0 of a SKEW write, so it takes 0x85 as a skew of 5, and B1's bench draws refused values from 33 to 63, which D accepts.
+     - high
+     - D's bench patch looks among the newest 198 slots, checks bits 7:0 against 128 in the model and draws refused values from 129 to 255.
+     - ``test=deep_skews`` of D's bench, in the sign-off's bench and gate-level runs on the RTL and both netlists: the 10% hold run with every band at 128 and with skews of 0, 40, 97 and 128, each band giving at least 300 latency samples, all reading 22; refused writes of 129, 255, 0x85, 0xc0, 0xa0 and a random value above 128 on every band. ``test=deep_skew_change``: changes from 0 to 128 and back, and a change one slot before the switch marker
+   * - D3
+     - The plan's floorplan figures were wrong: the column faces the control outputs and the outputs of bands 0 and 1, not of bands 2 and 3; band 3's memory lies 40 to 75 um south of its input pins, not about 20; and a pitch of 35.8 um is off the 2.16 um grid that keeps the macro pins on the M4 tracks, which the floorplan check holds.
+     - medium
+     - The plan gives a pitch of 36.72 um (a column of about 143.8 um) and the corrected pin figures, and the congestion is judged over band 3's memory and along the write routes of bands 2 and 3.
+     - ``runs/derivative-d-1-floorplan.rst``: the router's congestion figures of two floorplans from ``make congestion`` (router's lines in the tools' log excerpts) and the usage over each band's memory and the strip west of it, where band 3's memory read 37.6% on M6 and the tightest area lay over band 2's memory; the floorplan check's ``macro_on_track`` item, which passes for all four register files
+   * - D4
+     - The plan listed pin spacing within each half among the floorplan's levers, while D keeps release 1.0's pins exactly, on which its use in release 1.0's place depends.
+     - medium
+     - Pin spacing is no lever for D. D's pins, pin order and outline equal release 1.0's.
+     - ``make check-pins REVISION=d`` in ``make checks``, which holds the final DEF's outline, pins and pin order to release 1.0's committed abstract and pin order; planted fault ``pin_moved_from_release`` of ``signoff/nlc_d.toml``

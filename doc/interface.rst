@@ -301,3 +301,25 @@ request during reset                          dropped, no response
 request word in the first cycle after reset   accepted
 slot in the first cycle after reset           accepted
 ============================================ ================================
+
+Deep-skew derivative D
+----------------------
+
+Derivative D has the ports, port timing, packets, statuses and STATUS
+fields of layout revision B1, flags included, with a wider skew range:
+
+======== ========= ==== ======================================================
+address   name      acc  fields
+======== ========= ==== ======================================================
+0 to 3    SKEW0-3   rw   7:0 skew of band 0 to 3, 0 to 128
+======== ========= ==== ======================================================
+
+A SKEW write takes bits 7:0 of its data word, and a value above 128 is
+refused with the ``address`` status. A write of 0x85 is therefore refused
+and one of 0x80 sets a skew of 128. A SKEW read returns the 8-bit value in
+bits 7:0 and 0 in bits 15:8.
+
+The output of a slot appears 22 open edges plus the band's skew after it is
+sampled at every skew from 0 to 128, and the STATUS window for the end of a
+change, E(20 + s) to before E(22 + s) of the change marker, holds with the
+old skew s up to 128.

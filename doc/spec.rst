@@ -729,6 +729,158 @@ leaf size reaches may move to a feed within 20 um. C's mean clock arrival
 is its own and is given for the chip's timing in the integration notes,
 while its port skew is held to release 1.0's 8.55 ps.
 
+Deep-skew derivative D
+----------------------
+
+Derivative D is the 1.0 GHz block for receivers whose subcarrier group
+delay reaches four times the block's range. Each band's skew runs from 0 to
+128 slots. D keeps release 1.0's outline, pins and pin order, so a chip
+floorplan made for release 1.0 takes D in the same place. Its function is
+revision B1's, sticky STATUS flags included, synthesized from the frozen RTL
+with the patches of revisions B and B1 and D's own patch applied to a copy.
+Its synthesis gives 44,616 cells, 9,451 of them registers.
+
+Function
+~~~~~~~~
+
+A SKEW write takes bits 7:0 of its data word, and a value above 128 is
+refused with the ``address`` status as a value above 32 is in release 1.0.
+Latency is 22 open edges plus the skew at every skew from 0 to 128.
+Throughput, hold, reset, the coefficient switch and the response timing are
+revision B1's, and the rules of the section Skew hold over the whole range,
+so a change skips or repeats up to 128 slots.
+
+Each band's deskew memory is a two-port 128 x 64 register file
+(``fakeregfile_128x64``) that holds 256 slots at two slots per word, the
+even slot in the low half as before. Stream B reads at most 128 + 20 = 148
+slots behind the write, and each stream still runs three slots ahead of its
+output, so no word is overwritten while a stream needs it.
+
+Sequence numbers are 9 bits wide. While a switch is pending, the slot that a
+band presents lies between 131 slots before the switch marker (a band at
+skew 128 when the marker is taken) and 128 slots after it (a change from 128
+to 0 whose change marker is the slot just before the switch marker, so that
+the band skips from M - 1 to M + 128). These 260 values need more than 8
+bits. With 8 bits a band at skew 128 would switch as soon as the marker is
+taken, and the band that skips would switch 128 slots late. In D, "reaches
+or passes" of the section Coefficient switch is
+``(s_b(t) - M) mod 512 < 256``.
+
+The sideband holds one valid bit per slot in 256 entries. Its entries are
+addressed by the low 8 bits of the slot number, so its depth is a power of
+two. Stream B's read is registered one edge before the stream takes the
+slot, so it reads the entry 147 slots behind the one written on the same
+edge, and at least 148 entries are needed. 256 is the smallest power of two
+above that. A depth of 148 to 255 would need counters that wrap at that
+depth in the write index, both streams and the change target. The entries
+are gated in groups of eight, 32 groups against 8.
+
+============================================== ======== ===== ==== ==============================================
+signals                                        unit     1.0   D    reason
+============================================== ======== ===== ==== ==============================================
+SKEW write field                               config   5:0   7:0  holds 0 to 128
+``skew``, ``skew_value``, ``write_value``      config   6     8    hold 0 to 128
+SKEW read data                                 config   6     8    the stored value, bits 15:8 read 0
+``skew``, ``target``                           marker   6     8    hold 0 to 128
+``offset``                                     marker   8     9    old skew less new plus 1, -127 to 129, added to
+                                                                   a sequence number
+``sequence_number``                            marker   8     9    the switch comparison spans -131 to +128 slots
+``change_slot``, ``change_before``,            marker   8     9    compared with and loaded into the streams'
+``change_target``                                                  slot numbers
+``switch_slot``                                marker   8     9    compared with the slicer's slot number
+stream slot numbers (``slot``, ``next_slot``,  deskew   8     9    sequence numbers at the stream's lag
+``second_slot``, ``third_slot``, ``slot_a``)
+``read_word``, ``capture_word``                deskew   7     8    bits 8:1 of a slot number
+``write_slot``                                 deskew   7     8    counts the 256 slots, bits 7:1 the word and
+                                                                   bit 0 the half
+``write_address``, ``read_address``,           deskew   6     7    128 words of the register file
+``address_a``, ``address_b``
+``index``, ``index_a``, ``index_b``,           deskew   6     8    low 8 bits of the slot number, one entry of 256
+``read_index``
+``write_index``                                sideband 6     8    counts the 256 entries with the write slot
+valid entries                                  sideband 64    256  the deepest read 147 slots behind the write
+============================================== ======== ===== ==== ==============================================
+
+The slicer's half range follows the sequence width and is 256. No register
+gains or loses a reset.
+
+Floorplan
+~~~~~~~~~
+
+The outline, pins and pin order are release 1.0's. The four register files
+(8.36 x 33.6 um) stand in release 1.0's column, 10 um from the west edge
+with the top 10 um below the die's top, at a pitch of 36.72 um (17 steps of
+2.16 um, which keeps their pins on the M4 tracks), so the column runs from
+43.2 to 187.0 um and takes 73% of the west edge. The symbol inputs face
+bands 0 and 1, band 3's memory ends 42 um south of the lowest symbol input,
+and the column's south part faces the control outputs and the outputs of
+bands 0 and 1. The cells at scan size and the macros take 47.9% of the core
+(7,570 and 1,485 um2), and the placer keeps release 1.0's density of 0.6.
+
+.. figure:: layout-d.png
+   :width: 240
+
+   Routed layout of derivative D, drawn by ``make layout-picture
+   REVISION=d``.
+
+The placer draws band 3's symbol input registers toward band 3's memory.
+Left free, they lay 45 to 75 um south of their pins, and the timing views
+read the hold of those inputs up to 8.1 ps better than flat timing, over
+the bound of 8 ps. A placement region holds them within 40 um south of
+their pins, about as far as in release 1.0, and the views then read within
+4 ps. Holding them level with their pins, with band 2's, crowded the strip
+in front of the column and brought the port registers' clock 7.8 ps late
+at SS. The region serves global placement only.
+
+The register file's M4 supply stripes end 0.024 um from its signal pins,
+against 0.072 um in the 64x64, so a via dropped onto a pin brings its M4
+enclosure within spacing of a stripe end. M5 is therefore blocked along
+each register file's pin edge, from 0.15 um inside it to 0.1 um beyond it,
+and the router leaves each pin on M4 before it turns up. A column 2 um
+further east, as in derivative C, was judged at global route and not
+taken: its tightest area read 112% in the router's routability check
+against 97%, and its tree came out 13 ps later.
+
+Spare modules follow derivative C's scheme, revision B's grid with eleven
+modules along the west core edge in front of the column. The grid's two
+anchors that fall beside the coefficient SRAM are moved beyond its keep-out
+rather than dropped, and those two modules are placed after power recovery,
+because placed before the tree they moved its mean arrival by 12 ps. The
+same stage puts back on their anchors the strip modules that band 3's
+input register region had pushed aside. That
+gives 63 modules of 14 cells (882 cells, 1.9% of the cells at placement), and no
+register lies further than 13.3 um from a spare cell.
+
+Power and clock
+~~~~~~~~~~~~~~~
+
+The strap scheme and the feed points are release 1.0's: M7 pairs every
+10.8 um with one pair centered on the deskew column and two more 2.7 um to
+either side, M6 and M5 straps every 5.4 um, and macro grids over the SRAMs,
+with 198 feed points on each net. A register file draws 5.5 mW by its
+Liberty view in the workload run plus 4 mW, 9.5 mW or 13.6 mA at 0.7 V,
+spread over 36.72 um of column instead of 30.24 um, so the column takes
+0.37 mA per um against release 1.0's 0.46, and the three M7 straps over it
+drop less than in release 1.0.
+
+The clock tree is built anew with revision B's skew bound of 30 ps and port
+register bounds of 3.5 and 7.0 ps at the tree stage, and with derivative
+C's move of a port branch's gate to a feed within 20 um. One BUFx6f at the
+tree's root brings the mean arrival to within 2.6 ps of release 1.0's at
+SS, TT and FF. Two root buffers added more delay than the tree lacked, and
+BUFx6f was taken from timing all eight sizes on routed wires. D is held to
+release 1.0's clock at the ports: the mean arrival within 3 ps of release
+1.0's at each corner and no port register further from the mean than
+release 1.0's widest.
+
+Two threshold swaps on the routed database, which keep every cell's
+footprint and every wire, finish the layout. The clock leaf of
+``u_port_out.out_sym[40]`` takes its LVT twin, since that register, the
+nearest to its leaf buffer, came 5.8 ps before the mean at SS. The scan
+enable's buffer ``rebuffer1`` takes its SLVT twin, since its net reached
+331.5 ps of slew at SS against 320. Both modes hold ``scan_en`` constant,
+so the repairs after placement do not see the scan enable's slew.
+
 RTL freeze
 ----------
 

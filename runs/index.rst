@@ -84,6 +84,36 @@ Floorplan A's sign-off failed
 the clock slew limit and the port skew goal, and floorplans B and C were
 stopped at global route.
 
+Derivative D builds into ``build/d`` with ``REVISION=d``. Its runs judged
+the floorplan by the router's congestion figures, and the clock tree, the
+spares and the timing views by the arrival, spare and view checks against
+release 1.0's bounds:
+
+===============================================  ==========  =====  ===  =========  ========  =====  ==========  ========
+run                                              stage       WNS    TNS  hold WNS   overflow  DRC    area (um2)  time
+===============================================  ==========  =====  ===  =========  ========  =====  ==========  ========
+:doc:`derivative-d-1-floorplan`, A               GDS         +45.2  0    +9.2       0         1,257  9,691       not kept
+:doc:`derivative-d-1-floorplan`, B               grt         +42.6  0    +12.0      0         n/a    not kept    not kept
+:doc:`derivative-d-2-clock-arrival`, run 2       GDS         +44.6  0    +13.0      0         0      9,751       not kept
+:doc:`derivative-d-2-clock-arrival`, run 3       cts         n/a    n/a  n/a        n/a       n/a    not kept    not kept
+:doc:`derivative-d-2-clock-arrival`, run 4       GDS         +53.6  0    +13.0      0         0      9,782       not kept
+:doc:`derivative-d-2-clock-arrival`, run 5       GDS         +53.8  0    +13.0      0         0      9,782       not kept
+:doc:`derivative-d-2-clock-arrival`, run 6       GDS         +54.3  0    +12.7      0         0      9,812       not kept
+:doc:`derivative-d-2-clock-arrival`, run 7       GDS         +53.0  0    +12.9      0         0      9,784       not kept
+:doc:`derivative-d-3-input-registers`, run 8     GDS         +50.3  0    +13.0      0         0      9,787       not kept
+:doc:`derivative-d-3-input-registers`, run 9     GDS         +50.6  0    +13.0      0         0      9,750       not kept
+:doc:`derivative-d-3-input-registers`, run 10    GDS         +50.6  0    +12.9      0         0      9,752       not kept
+:doc:`derivative-d-3-input-registers`, run 11    GDS         +50.6  0    +12.9      0         0      9,752       not kept
+:doc:`derivative-d-3-input-registers`, run 12    GDS         +50.9  0    +13.0      0         0      9,752       not kept
+:doc:`derivative-d-3-input-registers`, run 13    GDS         +50.9  0    +13.0      0         0      9,752       not kept
+===============================================  ==========  =====  ===  =========  ========  =====  ==========  ========
+
+Floorplan A is run 1. Run 1's A and B ran on 4 threads each side by side,
+the later runs on 8 threads beside other work, so their times are not
+comparable and were not kept. Run 3 was stopped after the tree stage, since
+its tree was run 2's. Run 13 is run 12 with two threshold swaps on the
+routed database and is the layout of derivative D.
+
 Grade run 1 is the layout of release 1.0 timed by the sign-off against the
 grade's clock, so its slacks are sign-off figures and its time is that of
 the sign-off's slack check.
