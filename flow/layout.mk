@@ -169,8 +169,10 @@ congestion: $(LAYOUT)/5_1_grt.odb $(LAYOUT)/5_1_grt.def scripts/route_guides.tcl
 	@cat $(LAYOUT)/congestion_usage.txt
 
 # floorplan and scan check of the placed design
+# SPARE_LATE_MODULES names the spare modules that a layout places after the
+# clock tree, which the placed database cannot hold yet.
 check-floorplan: $(PLACED).odb
-	CHECK_DATABASE=$< $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
+	CHECK_DATABASE=$< $(if $(SPARE_LIST),SPARE_LIST=$(SPARE_LIST) )$(if $(SPARE_LATE_MODULES),SPARE_LATE_MODULES="$(SPARE_LATE_MODULES)" )$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 early-place: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(BUILD)/signoff/early-place

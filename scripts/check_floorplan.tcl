@@ -346,7 +346,9 @@ proc buffered_loads {net} {
 # chains, and with SPARE_USED_LIST those of the spares that a change in the
 # metal layers uses as well. Each listed cell must be in the database as
 # listed, so that a stale list fails. A used spare is checked as a spare by
-# the name that it had before the change.
+# the name that it had before the change. SPARE_LATE_MODULES names modules
+# that a stage after the clock tree places: on a database before that stage
+# their cells must be absent, and are counted as not yet placed.
 proc read_spares {path used} {
     set found {}
     set misses {}
@@ -375,8 +377,14 @@ proc read_spares {path used} {
             set original $name
         }
         set inst [$::block findInst $name]
-        if {$inst eq "NULL"} {
+        set module [lindex [split $line] end]
+        if {$inst eq "NULL" && !$used && [lsearch -exact $::late_modules $module] >= 0} {
+            incr ::late_cells
+            dict set ::late_found $module 1
+        } elseif {$inst eq "NULL"} {
             lappend misses "$name is not in the database"
+        } elseif {[lsearch -exact $::late_modules $module] >= 0 && !$used} {
+            lappend misses "$name of late module $module is already placed"
         } elseif {[[$inst getMaster] getName] ne $cell} {
             lappend misses "$name is [[$inst getMaster] getName], listed as $cell"
         } elseif {![regexp {^(DFFHQNx|NAND[0-9]|NOR[0-9]|INVx|BUFx|AO22x|XN?OR2x|AOI[0-9]|OAI[0-9]|TIELOx)\w*_ASAP7_75t_} $cell]} {
@@ -395,12 +403,20 @@ proc read_spares {path used} {
 }
 
 set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+set late_modules [expr {[info exists ::env(SPARE_LATE_MODULES)] ? $::env(SPARE_LATE_MODULES) : ""}]
+set late_cells 0
+set late_found {}
 set spare_used_list [expr {[info exists ::env(SPARE_USED_LIST)] ? $::env(SPARE_USED_LIST) : ""}]
 set spares {}
 set spare_misses {}
 set listed 0
 if {$spare_list ne ""} {
     lassign [read_spares $spare_list 0] listed spares spare_misses
+    foreach module $late_modules {
+        if {![dict exists $late_found $module]} {
+            lappend spare_misses "late module $module is not in $spare_list"
+        }
+    }
 }
 set used_spares {}
 set used_misses {}
@@ -437,7 +453,7 @@ foreach inst [$block getInsts] {
 }
 if {$spare_list ne ""} {
     result [expr {$listed && ![llength $spare_misses]}] spare_list \
-        "[dict size $spares] of $listed listed cells found as listed, $exempt spare flops exempted from the chains [lrange $spare_misses 0 3]"
+        "[dict size $spares] of $listed listed cells found as listed[expr {$late_cells ? ", $late_cells of late modules not yet placed" : ""}], $exempt spare flops exempted from the chains [lrange $spare_misses 0 3]"
 }
 if {$spare_used_list ne ""} {
     result [expr {$used_listed && ![llength $used_misses]}] spare_used_list \

@@ -87,6 +87,9 @@ GRADE_LAYOUT_ENV += HOLD_MARGIN=12
 # one; the clock arrival is held to release 1.0's
 SPARE_LIST := views/d/spares.txt
 SPARE_REACH := 14
+# the two modules beside the coefficient SRAM, placed after power recovery,
+# which the placement check of CI reads before they exist
+SPARE_LATE_MODULES := spare_4_4 spare_4_5
 
 # outline, pins and pin order held to release 1.0's
 PIN_BASE_LEF := views/nlc.lef
