@@ -25,8 +25,16 @@ $(LAYOUT)/5_3_eco.odb: $(LAYOUT)/eco.sha
 
 # the clock arrival check measures release 1.0's hand-off, which is built
 # ahead of D's sign-off, also in a fresh clone
-.PHONY: release-layout
+.PHONY: release-layout arrival-tables
 release-layout:
 	$(MAKE) --no-print-directory REVISION= GRADE= build/layout/6_final.def handoff
 
-signoff: release-layout
+# The planted fault arrival_mean_moved of the sign-off reads both layouts'
+# arrival tables, which make checks would write only after the sign-off, so
+# they are written ahead of it: in a fresh clone the fault's clean run found
+# no table and failed.
+arrival-tables: release-layout handoff
+	$(MAKE) --no-print-directory REVISION= GRADE= clock-arrival
+	$(MAKE) --no-print-directory clock-arrival
+
+signoff: release-layout arrival-tables
