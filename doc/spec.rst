@@ -849,7 +849,7 @@ because placed before the tree they moved its mean arrival by 12 ps. The
 same stage puts back on their anchors the strip modules that band 3's
 input register region had pushed aside. That
 gives 63 modules of 14 cells (882 cells, 1.9% of the cells at placement), and no
-register lies further than 13.3 um from a spare cell.
+register lies further than 13.7 um from a spare cell.
 
 Power and clock
 ~~~~~~~~~~~~~~~
