@@ -1138,7 +1138,7 @@ DRC, LVS, routing                          no violation         none            
 coverage                                   90% lines, branches  99.2%, 98.3%                     sign-off coverage
 mutants caught                             85%, 70% control     100%, 100%                       sign-off mutants
 own checks                                 every one passes     8 of 8                           ``make checks``
-own checks seen to fail                    every one            18 planted faults caught         sign-off faults
+own checks seen to fail                    every one            19 planted faults caught         sign-off faults (release 1.5)
 final netlist proved equal to the RTL      one step             proved                           ``make equiv-final``
 timing views against flat timing           own bound 8 ps       6.7 ps at most                   ``make views-signoff``
 ========================================= ==================== ================================ ==========================
@@ -1156,3 +1156,163 @@ bench checks, and the flow through its spare cells with the proof of the
 stitched netlist, both early sign-offs and the floorplan and scan check.
 The four floorplans that decided the outline are recorded in
 ``runs/derivative-c-1-floorplan.rst``.
+
+Deep-skew derivative D
+----------------------
+
+Derivative D is the 1.0 GHz block for receivers whose subcarrier group
+delay reaches four times the block's range: each band's skew runs from 0
+to 128 slots, and its latency is 22 open edges plus the skew over that
+range. Its ports, port timing, packets, statuses and STATUS fields are
+revision B1's, sticky flags included, with the SKEW field widened to bits
+7:0 (the interface description). D keeps release 1.0's outline, pins, pin
+order and supply straps, so a chip floorplan made for release 1.0 takes D
+in the same place with the same feed points. Its clock tree, timing views
+and spare list are its own. ``make handoff REVISION=d`` builds the views
+into ``build/d/handoff``, and the abstract, the timing views, the pin order
+and the spare list are committed in ``views/d/``. Figures come from D's
+sign-off in the release 1.5 run (``runs/release-1.5.rst``) and its power
+and drop run at SS (``runs/derivative-d-4-signed-layout.rst``).
+
+.. image:: layout-d.png
+   :width: 200
+
+Outline, pins and supplies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline (98.82 x 197.64 um), the 317 signal pins and their order are
+release 1.0's, given above: ``make check-pins REVISION=d`` holds D's final
+DEF to release 1.0's committed abstract and pin order, and D's abstract
+``views/d/nlc.lef`` is release 1.0's ``views/nlc.lef`` byte for byte, as
+is its pin order. The M7 straps and the
+198 feed points on each net are release 1.0's (``make feed-points
+REVISION=d``). The drop of the block alone, with the workload's power and
+4 mW added for each SRAM and register file, is:
+
+================================= ====================== ======================
+figure                             TT                     SS
+================================= ====================== ======================
+power, one instance                76.60 mW               71.46 mW
+IR drop, VDD                       6.17 mV, 0.88%         6.86 mV, 1.09%
+IR drop, VSS                       5.84 mV, 0.83%         6.48 mV, 1.03%
+power density over the die         3.92 W/mm2             3.66 W/mm2
+chip grid's share of the 3%        2.12%                  1.91%
+================================= ====================== ======================
+
+The worst point is at the coefficient SRAM on both nets, as in release 1.0,
+whose drop D repeats to the hundredth of a percent: that SRAM, its place
+and its straps are release 1.0's. D draws 76.60 mW at TT against release
+1.0's 78.6 mW, so a chip grid sized for release 1.0's current and share
+serves D as it stands.
+
+Clock
+~~~~~
+
+``clk`` enters at release 1.0's pin and drives a tree of D's own, built
+with revision B's gated groups and balanced to release 1.0's mean arrival,
+so a top balanced to release 1.0 takes D unchanged:
+
+======= ==================== ===================== ======================
+corner  mean clock arrival   release 1.0           port register offset
+======= ==================== ===================== ======================
+SS      220.1 ps             217.3 ps              4.9 ps at most
+TT      162.9 ps             160.1 ps              5.4 ps at most
+FF      130.5 ps             128.1 ps              6.3 ps at most
+======= ==================== ===================== ======================
+
+The arrival check reads both layouts on the hand-off parasitics, and the
+sign-off's clock figures on its own. On the hand-off parasitics the means
+lie 2.2, 2.5 and 2.2 ps after release 1.0's and every port register lies
+within release 1.0's widest offset at each corner (``make check-arrival
+REVISION=d``). On the sign-off's parasitics, in the table, the means lie 2.8, 2.8 and
+2.4 ps after release 1.0's, and the widest port register at SS lies 4.9 ps
+from the mean against release 1.0's 4.6 ps there, which the README lists
+as an open point. The tree's skew is 20.0 ps and the worst slew at a
+register pin 36.2 ps at TT. Hold inside the block is signed off with
++12.3 ps at FF in both modes, and setup with +58.5 ps at SS. Through
+D's views the boundary slacks read at most 6.8 ps better than the
+sign-off's flat timing, so a top that times D through its views keeps 7 ps
+of hold margin at the block's inputs, as for release 1.0.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spares are 882 cells in 63 modules of revision B's contents, 1.9% of
+the cells at placement: revision B's grid, with the two anchors beside the
+coefficient SRAM moved beyond its keep-out, and eleven modules along the
+west core edge in front of the deskew column, 17 um apart. No register
+lies more than 13.7 um from a spare cell (``make check-spares REVISION=d``,
+which fails above 14 um). ``views/d/spares.txt`` lists every spare with its
+cell, place and module. The 126 spare flops are on no chain. The eight
+chains hold 9,451 flops, 1,181 or 1,182 each, and ``scan_chains.txt`` of
+D's hand-off gives their order and which flops hold the complement of the
+bit shifted in.
+
+Targets
+~~~~~~~
+
+D carries release 1.0's locked limits and revision B's goals for setup
+at SS and hold at FF, with power held to release 1.0's 78.6 mW at TT, on
+which the chip's budget per instance rests, and the port skew to 8.55 ps.
+Measured figures come from D's sign-off in the release 1.5 run, which
+repeated those recorded with ``--record`` in ``runs/signoff.csv``, and
+the SS figures from its power and drop run at SS on the same layout.
+
+========================================= ==================== ================================ ==========================
+target                                     limit                measured                         source
+========================================= ==================== ================================ ==========================
+outline, pins and pin order                release 1.0's        equal, abstract byte for byte    ``make check-pins``
+die area                                   19,530 to 19,531     19,531 um2 (98.82 x 197.64 um)   sign-off goals
+compute clock, setup at SS with OCV        1.0 ns, +25 ps goal  +58.5 ps slack                   sign-off goals
+hold at SS and TT                          0 ps slack           +32.0 ps at SS, +21.1 ps at TT   sign-off slack
+hold at FF, func and shift                 +10 ps slack         +12.3 ps in both modes           sign-off goals
+scan shift at 100 MHz, setup               0 ps slack           +5.71 ns                         sign-off slack
+power, workload at TT                      78.6 mW              76.60 mW                         sign-off goals
+power, workload at SS                      no limit             71.46 mW                         sign-off power at SS
+port skew                                  8.55 ps              6.3 ps                           sign-off goals
+mean clock arrival, SS / TT / FF           release 1.0's        +2.2 / +2.5 / +2.2 ps            ``make check-arrival``
+                                           +-3 ps               on the hand-off parasitics
+widest port register, SS / TT / FF         release 1.0's        4.7 / 5.4 / 6.4 ps against       ``make check-arrival``
+                                                                5.3 / 6.4 / 8.2 ps
+clock slew at the registers, TT            60 ps                36.2 ps                          sign-off clocks
+throughput, latency                        4.0 symbols a        4.0, 22 + skew at skews of       bench ``test=workload``,
+                                           cycle, 23 + skew     0 to 128                         ``test=deep_skews``
+10% random hold                            bit-exact            bit-exact on RTL and netlists    sign-off bench, gatesim
+sticky flags, bits 12:11 of STATUS         specification        B1's bench runs pass on D's RTL  sign-off bench, gatesim
+                                                                and both netlists
+SLVT share                                 35% of cells         0.92%                            ``make check-slvt``
+static IR drop, 4 mW per macro             3% per rail          0.88% (6.2 mV) at TT,            sign-off ir
+                                                                1.09% (6.9 mV) at SS
+scan chains                                eight, equal         1,181 or 1,182 flops each        scan shift, floorplan check
+size                                       about 50,000 cells   44,611 synthesized, 50,595       sign-off size
+                                                                in the final layout
+utilization of the core                    no limit             47.9% starting, 49.6% placed,    floorplan checks
+                                                                51.6% routed
+spare cells, reach                         14 um                882 cells, 13.7 um at most       ``make check-spares``
+DRC, LVS, routing                          no violation         none                             sign-off drc, lvs, routing
+coverage                                   90% lines, branches  99.2%, 98.3%                     sign-off coverage
+mutants caught                             85%, 70% control     100%, 100%                       sign-off mutants
+own checks                                 every one passes     10 of 10                         ``make checks``
+own checks seen to fail                    every one            19 planted faults caught         sign-off faults
+final netlist proved equal to the RTL      one step             proved                           ``make equiv-final``
+timing views against flat timing           own bound 8 ps       6.8 ps at most                   ``make views-signoff``
+========================================= ==================== ================================ ==========================
+
+Build and status
+~~~~~~~~~~~~~~~~
+
+D's own stages are the RTL and bench copies with revision B's, B1's and
+D's patches, the 128x64 register files in the synthesis and the
+floorplan, M5 blocked along the register files' pin edges, the input
+register region of band 3, the spare stages of derivative C with a late
+stage of D's own, a root buffer kept at BUFx6f, and an ECO stage on the
+routed database that swaps two cells' thresholds, set in
+``flow/revisions/d.mk`` with the rules of ``flow/revisions/d_rules.mk``.
+``make signoff REVISION=d`` builds release 1.0's layout for the arrival
+reference and D's layout from its synthesis, runs the sign-off and the own
+checks, and proves the final netlist against D's RTL in one step. CI runs
+D's lock, design and bench checks, and the flow through its spare cells
+with the proof of the stitched netlist, both early sign-offs and the
+floorplan and scan check. The runs that decided the layout are recorded in
+``runs/derivative-d-1-floorplan.rst`` to
+``runs/derivative-d-4-signed-layout.rst``.
