@@ -139,4 +139,6 @@ run                                    result
 :doc:`release-1.2`                     release 1.2, release 1.0, the grade and revision B ``SIGNOFF PASS``, the SHA-256 of every final layout
 :doc:`release-1.3`                     release 1.3, release 1.0, the grade, revisions B and B1 ``SIGNOFF PASS``, the SHA-256 of every final layout
 :doc:`release-1.4`                     release 1.4, the four released layouts byte for byte and derivative C, all ``SIGNOFF PASS``, the SHA-256 of every final layout
+:doc:`derivative-d-4-signed-layout`     derivative D's sign-off, its power and drop at SS and its worst setup paths by unit and kind
+:doc:`release-1.5`                     release 1.5, the five released layouts byte for byte, derivative D ``SIGNOFF PASS`` after a fix to its sign-off target, the SHA-256 of every final layout
 =====================================  ====================================================
