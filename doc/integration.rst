@@ -1183,11 +1183,11 @@ Outline, pins and supplies
 The outline (98.82 x 197.64 um), the 317 signal pins and their order are
 release 1.0's, given above: ``make check-pins REVISION=d`` holds D's final
 DEF to release 1.0's committed abstract and pin order, and D's abstract
-``views/d/nlc.lef`` is release 1.0's ``views/nlc.lef`` byte for byte, as
-is its pin order. The M7 straps and the
-198 feed points on each net are release 1.0's (``make feed-points
-REVISION=d``). The drop of the block alone, with the workload's power and
-4 mW added for each SRAM and register file, is:
+``views/d/nlc.lef`` is release 1.0's ``views/nlc.lef`` byte for byte, as is
+its pin order. The M7 straps and the 198 feed points on each net are
+release 1.0's (``make feed-points REVISION=d``). The drop of the block
+alone, with the workload's power and 4 mW added for each SRAM and register
+file, is:
 
 ================================= ====================== ======================
 figure                             TT                     SS
@@ -1224,12 +1224,12 @@ The arrival check reads both layouts on the hand-off parasitics, and the
 sign-off's clock figures on its own. On the hand-off parasitics the means
 lie 2.2, 2.5 and 2.2 ps after release 1.0's and every port register lies
 within release 1.0's widest offset at each corner (``make check-arrival
-REVISION=d``). On the sign-off's parasitics, in the table, the means lie 2.8, 2.8 and
-2.4 ps after release 1.0's, and the widest port register at SS lies 4.9 ps
-from the mean against release 1.0's 4.6 ps there, which the README lists
-as an open point. The tree's skew is 20.0 ps and the worst slew at a
-register pin 36.2 ps at TT. Hold inside the block is signed off with
-+12.3 ps at FF in both modes, and setup with +58.5 ps at SS. Through
+REVISION=d``). On the sign-off's parasitics, in the table, the means lie
+2.8, 2.8 and 2.4 ps after release 1.0's, and the widest port register at SS
+lies 4.9 ps from the mean against release 1.0's 4.6 ps there, which the
+README lists as an open point. The tree's skew is 20.0 ps and the worst
+slew at a register pin 36.2 ps at TT. Hold inside the block is signed off
+with +12.3 ps at FF in both modes, and setup with +58.5 ps at SS. Through
 D's views the boundary slacks read at most 6.8 ps better than the
 sign-off's flat timing, so a top that times D through its views keeps 7 ps
 of hold margin at the block's inputs, as for release 1.0.
