@@ -106,6 +106,31 @@ whose power and drop run at SS and path survey are recorded in
 ``runs/derivative-d-4-signed-layout.rst``. The fresh clone of ``73ef485``
 also rebuilt release 1.0's DEF and GDS with the hashes above.
 
+Run of all six at c4f2fd4
+-------------------------
+
+A fresh clone of commit ``c4f2fd4``, whose files differ from ``73ef485``'s
+in documents only, with an empty build folder, then ran the six ``make
+signoff`` commands above one after the other on 8 threads, with nothing
+else running but file reads:
+
+================ ========== ===== ==================================================== ========= ============ ==========
+layout           wall time  exit  sign-off verdict                                     faults    checks fail  peak, GiB
+================ ========== ===== ==================================================== ========= ============ ==========
+release 1.0      1,319 s    0     ``SIGNOFF PASS nlc: 31 passed``                      13 of 13  0 of 7       21.7
+1.2 GHz grade    1,250 s    0     ``SIGNOFF PASS nlc_1g2: 31 passed``                  14 of 14  0 of 7       21.6
+revision B       1,828 s    2     ``SIGNOFF PASS nlc_b: 32 passed``                    20 of 20  1 of 9       20.0
+revision B1      2,675 s    2     ``SIGNOFF PASS nlc_b1: 32 passed``                   27 of 27  1 of 10      20.8
+derivative C     1,406 s    0     ``SIGNOFF PASS nlc_c: 31 passed``                    19 of 19  0 of 8       19.0
+derivative D     1,242 s    0     ``SIGNOFF PASS nlc_d: 31 passed``                    19 of 19  0 of 10      21.6
+================ ========== ===== ==================================================== ========= ============ ==========
+
+Revision B's and B1's runs exit with an error for the clock arrival check
+that ``signoff/pending`` lists, as above. Every own check of release 1.0,
+the grade, C and D passed, each final netlist was proved and every view
+comparison passed. All twelve final DEF and GDS files have the SHA-256 of
+the table of final layouts above, D's included.
+
 Sign-off of release 1.0
 -----------------------
 
