@@ -187,8 +187,10 @@ configuration parser and response queue, the armed and active sets and all
 coefficient banks. It does not clear the SRAMs.
 
 The port register samples ``rst_n`` with the data. A slot or request word
-sampled with ``rst_n`` low is dropped. A slot or request word sampled at the
-first edge with ``rst_n`` high is accepted. ``out_valid`` and
+sampled with ``rst_n`` low is dropped. A coefficient write whose last word
+is sampled with ``rst_n`` high reaches the coefficient SRAM even if a reset
+follows, though its response can be lost. A slot or request word sampled
+at the first edge with ``rst_n`` high is accepted. ``out_valid`` and
 ``cfg_out_valid`` are low after the first edge that follows an edge sampling
 ``rst_n`` low, and stay low until new traffic produces output. Reset acts
 whatever the hold.
