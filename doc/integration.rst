@@ -191,6 +191,10 @@ chains have no lockup latches, since there is one clock. A top that
 concatenates chains of several instances must time the links between them
 for hold, because the instances' trees are not balanced to each other.
 
+A shift leaves every register and the coefficient SRAM with unknown
+contents, so a reset and new coefficient writes must follow before
+functional operation.
+
 Power
 -----
 
